@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any RTL was written,
+by working concrete cases through it. A second reading of the plan later
+added R15 to R18. Each row gives the failing case as it stood in the plan,
+the fix that the design now carries, and the test or run that covers it.
+Test names are the bench runs of the verification plan (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case in the plan
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The last block of tile N at index 9 and the first block of tile N+1 at
+       index 9, three cycles apart. The second reads at the edge where the
+       first writes, takes tile N's depth as its own old value and decrements
+       tile N's tags in tile N+1's counters.
+     - serious
+     - Every in-flight record carries its tile's slot bit. A bypass match
+       needs the same slot and index, and a block reads the valid vectors
+       of its own tile.
+     - ``directed``: tile boundary on one index at gaps of 0 to 4 records
+   * - R2
+     - ``shd_ready`` low while slot 0 flushes. The next tile-start finds no
+       free slot, flows on and clears slot 0's valid vector, so blocks of
+       the old tile are never shaded. Two tile-starts in consecutive cycles
+       both see slot 1 free.
+     - serious
+     - Slots are claimed when the tile-start is accepted. Only the flush
+       clears a slot's vector, after its last record.
+     - ``directed``: ``shd_ready`` low across two tile ends, back-to-back
+       tile-starts, empty tiles
+   * - R3
+     - Bank 0 updates tag 4, then tag 8, then tag 4 again. The third read
+       meets the first write on one edge and returns the old word, so tag 4
+       keeps pixels it lost and is never released.
+     - serious
+     - The counter forwards from both updates that the macro does not hold
+       yet, through a 3:1 mux whose select is registered a cycle early.
+     - ``directed``: overwrites of one primitive at distances 1, 2 and 3;
+       release check of every random run
+   * - R4
+     - A full-tile primitive over 256 one-block primitives releases four
+       primitives in each of its 64 blocks, while the port sends one a
+       cycle.
+     - serious
+     - A 1,024-bit release-pending map per slot, drained one tag a cycle by
+       find-first-set, older slot first.
+     - ``directed``: the burst case, every release checked, block rate
+       printed
+   * - R5
+     - The flush walks all 64 blocks, so sparse tiles of 18 records flush
+       in 64 cycles and the rate falls to a quarter.
+     - serious
+     - The flush visits only written blocks (find-next-set on the valid
+       vector).
+     - ``small``: sparse tiles, block rate printed
+   * - R6
+     - The block-rate figure read 100% with blocks arriving at half rate.
+     - serious
+     - N = 100 x blocks x (16/``LANES``) / cycles, with the workload's
+       header share stated before the first measurement.
+     - ``workload`` (goal ``bench_block_rate_pct`` of 90 or more)
+   * - R7
+     - With toggle crossings, ``rst_n`` alone replays the last write and
+       ``presetn`` alone makes a phantom request.
+     - serious
+     - Four-phase level handshake. A reset returns its own level to 0. The
+       core's reset state crosses to ``pclk`` and ends a pending access with
+       ``apb_pslverr``. The core acts on a request only after it has seen it
+       low since its reset.
+     - ``resets``: each reset alone in every cycle of an access, both
+       together from random states
+   * - R8
+     - A block after the last-block flag writes tags of a closed primitive,
+       which is later released while its pixels are still shaded.
+     - serious
+     - The decoder counts and drops the four kinds of record in the
+       interface document, and a dropped record changes nothing else.
+     - ``directed``: each drop code, error registers, later results
+       against the model
+   * - R9
+     - Nine macros a row with a 15 um channel at every pin edge need the
+       whole core width.
+     - serious
+     - Facing pin edges of neighbouring pairs share one 15 um channel. The
+       core is sized with the scan flops' area counted.
+     - the first placed run: layout picture and the floorplan check
+   * - R10
+     - A tile with no surviving pixel sends nothing, so shading never sees
+       it end.
+     - minor
+     - Such a tile sends one record with a zero mask and ``last`` set.
+     - ``directed``: empty tile, tile whose primitives all fail
+   * - R11
+     - The interpolation stages were stated two ways.
+     - minor
+     - E0 to E1 reduces 7 terms to 2, E1 to E2 adds sum, carry and lane
+       offset.
+     - placed timing of the interpolation paths
+   * - R12
+     - A macro clock offset of 60 ps at SS shrinks to about 33 ps at FF,
+       while the macro's 50 ps hold does not, so about 2,500 macro inputs
+       are near zero hold slack.
+     - minor
+     - The offset is stated at each corner, and the cell budget keeps one
+       hold buffer for each macro input.
+     - hold at FF in the first routed sign-off run
+   * - R13
+     - A record accepted in the cycle before the reset takes effect is lost.
+     - minor
+     - None. The logic behind the port is not in reset when it accepts the
+       record, and a reset discards the tile in flight. The interface
+       document says so.
+     - ``resets``: reset in mid-traffic
+   * - R14
+     - The grid was sized for 1.5 mW a macro, but sign-off takes the
+       Liberty energy on both clock pins, about 5.8 mW a busy macro and up
+       to 104 mW for all 18.
+     - serious
+     - The macro grid and straps are sized for the Liberty power, and
+       ``power.macro_mw`` is left unset.
+     - sign-off's ir check on the first routed run
+   * - R15
+     - Tile N has tags 0 to 1022 with one pixel each, then tag 1023 over
+       all 64 blocks. About 770 releases are still pending when the flush
+       ends, tile N+2 reuses the slot, and the old releases go out with
+       the wrong tile number. A stalled release port does the same on
+       ordinary tiles.
+     - serious
+     - A slot is free only when its flush has ended, every counter update
+       of its tile has been made and its release-pending map is empty.
+       Tile-start back-pressure then covers the release port.
+     - ``directed``: the 1,023-release tile, and stalled ``rel_ready``
+       over ordinary tiles
+   * - R16
+     - After a core reset in mid-tile, a header and its blocks are legal
+       again and write tags into a slot that no tile-start claimed.
+     - serious
+     - Reset leaves no tile open, as after an end flag, so every record
+       but a tile-start is dropped with code 2.
+     - ``resets``: headers and blocks right after ``rst_n``
+   * - R17
+     - A primitive writes one pixel twice (depth function always), its count
+       reaches 2, and a later primitive decrements it once, so it is never
+       released.
+     - serious
+     - A primitive's own count adds only tag-written pixels whose old tag,
+       after bypass, is invalid or differs from the new tag.
+     - ``directed``: repeated pixel, then one overwrite
+   * - R18
+     - On a block's first write of a tile, the stencil write mask goes to
+       the macro's bit mask, so the previous tile's stencil bits stay in
+       the macro while the block is marked valid.
+     - serious
+     - A first write enables all bits and writes merged data over the clear
+       values. Masks reach the macro's bit mask only on later writes.
+     - ``directed``: stencil 0xFF left behind, clear 0x00, replace 0x05
+       under mask 0x0F, at every spacing

@@ -1,0 +1,234 @@
+Othrys-HSR specification
+========================
+
+Othrys-HSR removes hidden surfaces for one core of a tile-based deferred GPU.
+The rasterizer sends it each tile's primitives as 4x4-pixel blocks with
+coverage. We keep the 32x32 depth/stencil tile on chip, test one block per
+cycle, and write the tag of each passing pixel into a tag buffer. A primitive
+that loses all its pixels is released to the parameter buffer as soon as its
+last pixel is gone. When the tile closes, its surviving pixels go to shading,
+one record per primitive and block, while the next tile is already being
+tested into the other tag-buffer slot.
+
+The block is closed flat as one level, ``othrys_hsr``, in ASAP7 at 1.05 GHz
+(``clk`` = 0.952 ns at SS, 0.63 V, 100 C). Ports, records and registers are
+given in the interface document (Othrys-HSR interface). This document
+describes how the block is built.
+
+Units
+-----
+
+===================  ==============================================================
+unit                 job
+===================  ==============================================================
+input queue          input register at the pins, ``rast_ready`` flop, record decoder
+                     and drop rules, header registers, per-lane offsets, slot claim
+interpolation        block base depth in carry-save form, one 3-input add per lane
+depth/stencil lanes  depth and stencil test, stencil operation, merged write data
+depth store          eight depth macros, per-slot depth valid vectors, bypass
+tag store            six tag macros (two slots of three), per-slot valid vectors,
+                     bypass, old tags out
+old-tag grouping     distinct overwritten tags of a block with pixel counts, by bank
+decrement queue      decouples grouping from the counters, drives ``queue_stall``
+reference counters   four banks, one read-modify-write a cycle each, forwarding
+release              a 1,024-bit release-pending map per slot, ``rel_*`` port
+flush                walks the closed slot's written blocks, ``shd_*`` port
+registers            APB slave on ``pclk``, four-phase crossing, core registers
+===================  ==============================================================
+
+The core is split into ``hsr_front`` (input queue to depth write-back) and
+``hsr_back`` (tags, counters, release, flush, registers). The front hands the
+back one event per accepted record, in order, a fixed number of cycles after
+acceptance (3 with 16 lanes, 4 with 8), so the back sees records with the
+spacing at which they were accepted.
+
+Pipeline
+--------
+
+A block record moves through a fixed pipeline that never stalls once it is
+accepted. The only stall is at the port, through ``rast_ready``. With 16
+lanes:
+
+=====  =====================================================================
+edge   work
+=====  =====================================================================
+E0     record accepted into the input register
+E1     depth and tag macros register the read address (block index), base
+       depth registered in carry-save form
+E2     read data and per-lane depth registered
+E3     test result, merged depth/stencil write data and tag write data
+       registered, after the bypass mux
+E4     depth, stencil and tag writes commit in the macros
+=====  =====================================================================
+
+The 7-cycle commit bound therefore has three cycles to spare. With 8 lanes a
+block spends two cycles in the test stage, halves in order, and commits at E5.
+
+A block reads its index at E1, but the three blocks ahead of it may not have
+written yet. The block at E4 writes on the same edge as our read (the macro
+returns the old word), and the blocks at E3 and E2 write later. The compare
+input therefore takes the newest of the three in-flight blocks with the same
+index and the same slot, else the macro data. For example, blocks to index 9
+at cycles 10 and 11 give the second block the first one's merged data from
+the E3 register, not the stale macro word.
+
+Lazy clear
+~~~~~~~~~~
+
+Neither memory is cleared at tile start. A 64-bit valid vector per slot for
+depth, and one per slot for tags, make an untouched block read as the clear
+values (depth and stencil from the tile-start record, all tags invalid). The
+first write to a block in a tile writes every bit of its macro words, with the
+clear values merged in for pixels that the block does not write, so nothing of
+the previous tile survives. The stencil write mask and depth write enable are
+folded into the merged data on that first write. The vectors are per slot
+because the last blocks of one tile and the first of the next are in flight
+together, and a late write of the old tile must not mark a block valid for
+the new one.
+
+Tag slots and counters
+~~~~~~~~~~~~~~~~~~~~~~
+
+A slot is claimed when its tile-start is accepted, so a tile-start in the
+next cycle already sees the claim. A slot is free again only when the flush
+has sent its last record and cleared its vector, every counter update of its
+tile has been made, and its release-pending map is empty. A tile-start that
+finds no free slot holds ``rast_ready`` low until one frees.
+
+The counters count pixels. A primitive's own count builds up in a register
+while its blocks pass, adding only tag-written pixels whose old tag is invalid
+or differs from its own, and is written with a closed flag when the primitive
+closes. That close write goes through the decrement queue in order, so a later
+primitive's decrements always find it. Each overwritten pixel whose old tag is
+valid and differs from the new one decrements the old primitive. A primitive
+whose count is zero and closed is released once. Tags restart at 0 in every
+tile and the close write initialises the entry, so the counters are never
+cleared.
+
+An update reads its word at one edge, its result is registered at the next,
+and the macro is written at the one after. An update can therefore meet two
+older updates of its bank that the macro does not hold yet, and the forward
+mux compares against both. Up to four primitives reach zero in one cycle, one
+per bank, while the release port sends one a cycle. The release-pending maps
+absorb such bursts.
+
+Memories
+--------
+
+All 18 macros are ``fakeregfile_64x64`` (64 words of 64 bits, a write port
+and a registered read port, bit write mask) behind ``hsr_sram_64x64``. The
+kit's Verilog model has other ports than its Liberty and LEF views, so the
+project keeps its own model for simulation.
+
+=========  =========================================  ==========================================
+macros     content                                    word
+=========  =========================================  ==========================================
+8 depth    macro m holds pixels 2m and 2m+1           2 x (24-bit depth, 8-bit stencil)
+6 tag      slot 0 in three macros, slot 1 in three    16 x (valid, 10-bit tag), 176 of 192 bits
+4 counter  bank = tag[1:0], address = tag[9:4]        4 x (11-bit count, closed flag, 4 spare)
+=========  =========================================  ==========================================
+
+The fakeregfile has a typical timing view only. Sign-off derates it by 10%,
+and every figure that rests on it is an estimate.
+
+Clocks and resets
+-----------------
+
+``clk`` (0.952 ns) and ``pclk`` (10 ns) are asynchronous. They meet only in
+the register crossing: a request level from ``pclk`` to ``clk`` and an
+acknowledge level back, each through a two-flop synchronizer (``hsr_sync``),
+with address and data held stable behind the request. A reset returns its
+side's level to 0 and never makes an edge of its own.
+
+Each reset pin is sampled by a two-flop synchronizer in its own domain
+(``hsr_reset_sync``) and then used as a synchronous reset, because the scan
+flops of the library have no asynchronous reset. The core's reset state also
+crosses to ``pclk``, and an APB access to a core register that meets it ends
+with ``apb_pslverr`` and drops its request. After its reset the core acts on a
+request only once it has seen the request low.
+
+The minimum reset length follows from the slower clock. A pulse on ``rst_n``
+must be sampled by the core's own synchronizer (two ``clk`` periods) and must
+hold the core in reset long enough for the ``pclk`` side to see the reset
+state through its synchronizer (up to three ``pclk`` periods, 30 ns). We
+require 40 ns, which leaves one ``pclk`` period to spare. ``presetn`` gets the
+same 40 ns, which covers its own synchronizer and the core's view of the
+dropped request.
+
+Scan and clock gating
+---------------------
+
+Scan is full. Flip-flops are swapped to scan flops after the floorplan and
+stitched by location into 16 chains after global placement. The ``pclk``
+domain has its own chain. Clock gates (``hsr_clock_gate``, the kit's
+integrated clock gate) sit on every pipeline stage's registers, enabled by
+that stage's valid, and on the header and write-data registers. ``scan_en``
+drives their test enable, so every gate is open while shifting.
+
+Floorplan
+---------
+
+The core is a 1.6:1 rectangle, long west to east in the direction of the
+data, sized for 53% utilization (standard cells, with the scan flops' extra
+area, and macros over the core area). The plan's estimate of 4,800 um2 of
+cells and 4,214 um2 of macros gives about 165 um by 103 um. The first
+synthesis replaces the estimate, and the runs record the figures.
+
+The macros (8.36 um by 28 um each) stand in two rows of back-to-back pairs,
+one along the north edge and one along the south. Each is placed R0 or MY so
+that its pin edge (M4, on the macro's west side) faces its own logic. Facing
+pin edges of neighbouring pairs share a 15 um channel that holds the logic of
+both. A row is about 75 um of macros and four channels of 15 um, 135 um in
+all, which leaves about 30 um at the ends for the input strip and the output
+logic.
+
+.. code-block:: none
+
+   north  [D0|D1]   [D2|D3]   [T0|T1] [T2]   [C0|C1]
+          in   interp   lanes 0-15   tag write   grouping   counters
+   west   queue         bypass       flush       queue      release    east
+          [D4|D5]   [D6|D7]   [T3|T4] [T5]   [C2|C3]   APB
+   south   (APB, clk, pclk, resets and scan pins between the macro pairs)
+
+Rasterizer pins are on the west edge, in the order of the lanes that use
+each coverage bit. Shading and release pins are on the east edge. APB,
+clocks, resets and scan are on the south edge.
+
+Power grid
+----------
+
+The grid has M1 rails, M2 followpins, M5 and M6 straps, a macro grid of M5
+over the fakeregfile M4 supply pins, and an M8/M9 mesh whose M9 straps are the
+block's supply pins. Signals route on M2 to M7. Static IR drop must stay
+within 3% per rail. Sign-off takes each macro's power from its Liberty view at
+the workload's activity: 1.345 pJ on every edge of each of its two clock pins,
+so about 5.8 mW for a macro accessed every cycle and up to 104 mW for all 18.
+That is more than the 1.5 mW a macro of the requirements, so the grid is sized
+for it and a pass at that power meets the requirement.
+
+Timing budgets
+--------------
+
+At SS the period is 952 ps. With 30 ps uncertainty and 5% derate about 880 ps
+is usable.
+
+==========================  =====================================================
+path                        budget
+==========================  =====================================================
+rasterizer inputs           arrive at 620 ps, about 270 ps left for a buffer,
+                            up to 20 um of wire and setup at the input register
+``rast_ready``              leaves a flop near the west edge, 300 ps to the pin
+SRAM read                   218 ps typical, 240 ps derated, then wire and bypass
+counter loop                3:1 forward mux, field select, 11-bit subtract, zero
+                            detect and write-back register, about 650 ps
+interpolation               7 to 2 carry-save in E0 to E1, carry-save level and
+                            carry-propagate add per lane in E1 to E2
+==========================  =====================================================
+
+The macros are clocked about 60 ps ahead of the flops that drive them at SS,
+to cover their 50 ps hold on every input. The offset shrinks to about 33 ps at
+FF, where a hold buffer per macro input may still be needed.
+
+The interpolation adders and the counter loop keep at least 60 ps of setup
+margin in the frozen design, because the kit update bans the full adders and
+adds 8 to 12% of wire capacitance.
