@@ -249,13 +249,13 @@ keep up, and a tag slot is free at each tile-start. With ``LANES`` = 8,
 ``rast_ready`` is held low while:
 
 * the core is in reset, and in the first cycle after it;
-* a tile-start has been accepted and both tag slots are busy, until one is
-  freed;
+* a tile-start has been accepted while both tag slots are busy, until one
+  is freed (the tile-start waits in the input register meanwhile);
 * the decrement queue could not take every record that may still reach it.
 
 A block's depth, stencil and tag writes are complete no more than 7 cycles
-after the block is accepted. Once accepted, a record never waits, whatever
-the outputs do.
+after the block is accepted. Once accepted, a header or block never waits,
+whatever the outputs do. Only a tile-start can wait, and only for a tag slot.
 
 A tag slot is busy from the tile-start that claims it until the flush has
 sent the tile's last shading record, every counter update of the tile has

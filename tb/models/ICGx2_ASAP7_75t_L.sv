@@ -1,5 +1,5 @@
-// Simulation model of the kit's integrated clock gate, for the project's own
-// Verilator and Icarus runs. Sign-off takes its model from the Liberty view.
+// Simulation model of the kit's integrated clock gate for the project's own
+// simulations. Sign-off takes its model from the Liberty view.
 module ICGx2_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,

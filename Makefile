@@ -1,0 +1,97 @@
+# Othrys-HSR build
+
+SHELL = /bin/bash
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD       ?= $(PROJECT_DIR)/build/othrys_hsr
+RTL_DIR     ?= $(PROJECT_DIR)/rtl
+NUM_CORES   ?= 8
+FLOW_HOME   ?= /opt/orfs/flow
+OPENROAD    ?= openroad
+
+PYTHON_EXE  ?= python3
+
+export PROJECT_DIR BUILD NUM_CORES DONT_USE PYTHON_EXE FLOW_HOME
+
+# The platform sets DONT_USE_CELLS itself, so the full list is given here.
+# DFFHQx4 has no scan twin, and every other flop maps to DFFHQN.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+  PROJECT_DIR=$(PROJECT_DIR) RTL_DIR=$(RTL_DIR) NUM_CORES=$(NUM_CORES) \
+  WORK_HOME=$(BUILD) RESULTS_DIR=$(BUILD) LOG_DIR=$(BUILD)/logs \
+  REPORTS_DIR=$(BUILD)/reports OBJECTS_DIR=$(BUILD)/objects \
+  DONT_USE_CELLS='$(DONT_USE)'
+
+STAMPS = $(BUILD)/stamps
+COMMON = $(PROJECT_DIR)/flow/common.tcl $(PROJECT_DIR)/flow/othrys_hsr.sdc
+RUN_TIME = env time -f 'Elapsed %e s, peak memory %M KB'
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan tapcell scan_swap pdn global_place scan_stitch \
+  repair_design place ci-flow checks clean FORCE
+
+# A stage restarts when the content of its inputs changes. Each stamp holds
+# the hashes of the stage's inputs and is rewritten only when they differ,
+# so its date moves only then.
+define stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(1) | cut -d' ' -f1 > $@.new
+	@echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(sort $(wildcard $(RTL_DIR)/*.sv)) $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/othrys_hsr.sdc,$(DONT_USE))
+
+$(BUILD)/1_synth.odb: $(STAMPS)/synth
+	rm -f $(BUILD)/1_* $(BUILD)/clock_period.txt
+	$(ORFS) synth
+	set -o pipefail; ODB=$@ $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit \
+	  $(PROJECT_DIR)/scripts/cell_count.tcl 2>&1 | tee $(BUILD)/logs/1_cell_count.log
+
+synth: $(BUILD)/1_synth.odb
+
+# Own stages: name, input database, script
+define stage
+$(STAMPS)/$(1): $(BUILD)/$(2).odb FORCE
+	$$(call stamp,$(BUILD)/$(2).odb $(PROJECT_DIR)/flow/$(1).tcl $(COMMON))
+
+$(BUILD)/$(3).odb: $(STAMPS)/$(1)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	set -o pipefail; $(RUN_TIME) $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit \
+	  $(PROJECT_DIR)/flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(3).log
+
+$(1): $(BUILD)/$(3).odb
+endef
+
+
+
+$(eval $(call stage,floorplan,1_synth,2_1_floorplan))
+$(eval $(call stage,tapcell,2_1_floorplan,2_2_tapcell))
+$(eval $(call stage,scan_swap,2_2_tapcell,2_3_scan_swap))
+$(eval $(call stage,pdn,2_3_scan_swap,3_pdn))
+$(eval $(call stage,global_place,3_pdn,4_1_global_place))
+$(eval $(call stage,scan_stitch,4_1_global_place,4_2_scan_stitch))
+$(eval $(call stage,repair_design,4_2_scan_stitch,4_3_repair_design))
+$(eval $(call stage,detail_place,4_3_repair_design,4_4_detail_place))
+
+floorplan: $(BUILD)/2_1_floorplan.odb
+place: $(BUILD)/4_4_detail_place.odb
+
+CHECK = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# CI: synthesis through placement and stitching, then the flow's own checks
+ci-flow: $(BUILD)/4_2_scan_stitch.odb
+	set -o pipefail; ODB=$(BUILD)/4_2_scan_stitch.odb $(CHECK) $(PROJECT_DIR)/scripts/check_flow.tcl 2>&1 | tee $(BUILD)/logs/ci_check_flow.log
+	set -o pipefail; ODB=$(BUILD)/4_2_scan_stitch.odb $(CHECK) $(PROJECT_DIR)/scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/ci_check_floorplan.log
+
+checks: $(BUILD)/4_4_detail_place.odb
+	set -o pipefail; ODB=$< $(CHECK) $(PROJECT_DIR)/scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+	set -o pipefail; ODB=$< $(CHECK) $(PROJECT_DIR)/scripts/vt_share.tcl 2>&1 | tee $(BUILD)/logs/vt_share.log
+	set -o pipefail; ODB=$< $(CHECK) $(PROJECT_DIR)/scripts/cell_count.tcl 2>&1 | tee $(BUILD)/logs/cell_count.log
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,51 @@
+# Session setup shared by the flow stages
+
+set build $::env(BUILD)
+set project $::env(PROJECT_DIR)
+set platform /opt/orfs/flow/platforms/asap7
+if {[info exists ::env(FLOW_HOME)]} {
+  set platform $::env(FLOW_HOME)/platforms/asap7
+}
+
+# Macro groups by instance path, as the RTL names them
+set macro_master fakeregfile_64x64
+set depth_pattern {*depth*}
+set tag_pattern {*tag*}
+set tag_slot_regexp {slot\D*(\d+)}
+set counter_pattern {*bank*}
+
+# A stage name is read from the build folder, a path as given
+proc load_stage {input} {
+  global build project platform
+  source $platform/liberty_suppressions.tcl
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*] 0]
+    }
+  }
+  read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+  if {[file extension $input] eq ".odb"} {
+    read_db $input
+  } else {
+    read_db $build/$input.odb
+  }
+  read_sdc $project/flow/othrys_hsr.sdc
+  source $platform/setRC.tcl
+  set_dont_use [get_lib_cells $::env(DONT_USE)]
+}
+
+proc save_stage {output} {
+  global build
+  write_db $build/$output.odb
+}
+
+proc report_stage {name} {
+  global build
+  set report $build/reports/$name.rpt
+  report_worst_slack -max -digits 1 > $report
+  report_tns -digits 1 >> $report
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $report
+  report_design_area >> $report
+  puts "[string map {\n { }} [exec cat $report | head -3]]"
+}

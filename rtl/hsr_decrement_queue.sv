@@ -1,0 +1,187 @@
+// Queue of counter work between the old-tag grouping and the four counter
+// banks. Each entry holds one event's updates: up to 16 decrements (distinct
+// old tags with pixel counts) and one close write. The head entry is worked
+// off by all banks together, each bank issuing one of its own updates per
+// cycle, and leaves the queue when no bank has any left.
+module hsr_decrement_queue #(
+  parameter int LANES = 16
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
+
+  // one event's updates
+  input  logic             push_valid,
+  input  logic             push_slot,
+  input  logic [15:0]      push_first,
+  input  logic [15:0][9:0] push_tag,
+  input  logic [15:0][4:0] push_count,
+  input  logic             push_close,
+  input  logic [9:0]       push_close_tag,
+  input  logic [10:0]      push_close_count,
+
+  // one update per bank
+  output logic [3:0]       issue_valid,
+  output logic [3:0][7:0]  issue_tag,
+  output logic [3:0][10:0] issue_amount,
+  output logic [3:0]       issue_close,
+  output logic [3:0]       issue_slot,
+
+  output logic             queue_stall,
+  output logic [1:0]       slot_pending,
+  output logic             busy
+);
+
+  localparam int EVENT_DELAY = (LANES == 16) ? 3 : 4;
+  localparam int DEPTH = 16;
+  // Records that may still arrive once the stall is seen: EVENT_DELAY + 2
+  // accepted afterwards and EVENT_DELAY + 2 accepted but not yet pushed.
+  localparam int IN_FLIGHT = 2 * EVENT_DELAY + 4;
+  localparam int STALL_LEVEL = DEPTH - IN_FLIGHT;
+  localparam int WIDTH = 1 + 16 + 160 + 80 + 1 + 10 + 11;
+
+  logic [WIDTH-1:0]             push_entry;
+  logic [DEPTH-1:0][WIDTH-1:0]  entry;
+  logic [DEPTH-1:0]             entry_valid;
+  logic [3:0]                   write_pointer;
+  logic [3:0]                   read_pointer;
+  logic [4:0]                   level;
+  logic [4:0]                   level_next;
+
+  logic [WIDTH-1:0]             head;
+  logic                         head_valid;
+  logic                         head_slot;
+  logic [15:0]                  head_first;
+  logic [15:0][9:0]             head_tag;
+  logic [15:0][4:0]             head_count;
+  logic                         head_close;
+  logic [9:0]                   head_close_tag;
+  logic [10:0]                  head_close_count;
+
+  logic [3:0][16:0]             done;
+  logic [3:0][16:0]             work;
+  logic [3:0][16:0]             pick;
+  logic [3:0]                   work_left;
+  logic                         pop;
+
+  // Storage
+  assign push_entry = {push_slot, push_first, push_tag, push_count, push_close, push_close_tag, push_close_count};
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry_q;
+
+    hsr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push_valid && (write_pointer == 4'(index))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= push_entry;
+    end
+
+    assign entry[index] = entry_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
+      level <= 5'd0;
+      queue_stall <= 1'b0;
+    end else begin
+      for (int index = 0; index < DEPTH; index++) begin
+        if (push_valid && (write_pointer == 4'(index))) begin
+          entry_valid[index] <= 1'b1;
+        end else if (pop && (read_pointer == 4'(index))) begin
+          entry_valid[index] <= 1'b0;
+        end
+      end
+      if (push_valid) begin
+        write_pointer <= write_pointer + 4'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 4'd1;
+      end
+      level <= level_next;
+      queue_stall <= (level_next >= STALL_LEVEL[4:0]);
+    end
+  end
+
+  always_comb begin
+    level_next = level;
+    if (push_valid && !pop) begin
+      level_next = level + 5'd1;
+    end else if (pop && !push_valid) begin
+      level_next = level - 5'd1;
+    end
+  end
+
+  // Head entry
+  assign head = entry[read_pointer];
+  assign head_valid = entry_valid[read_pointer];
+  assign {head_slot, head_first, head_tag, head_count, head_close, head_close_tag, head_close_count} = head;
+
+  // Work of each bank in the head entry, close write last
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 16; index++) begin
+        work[bank][index] = head_valid && head_first[index] && (head_tag[index][1:0] == bank[1:0]) && !done[bank][index];
+      end
+      work[bank][16] = head_valid && head_close && (head_close_tag[1:0] == bank[1:0]) && !done[bank][16];
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      pick[bank] = work[bank] & ~(work[bank] - 17'd1);
+      work_left[bank] = |(work[bank] & ~pick[bank]);
+    end
+  end
+
+  assign pop = head_valid && !(|work_left);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done <= '0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (pop) begin
+          done[bank] <= 17'd0;
+        end else begin
+          done[bank] <= done[bank] | pick[bank];
+        end
+      end
+    end
+  end
+
+  // Issued update
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      issue_valid[bank] = |work[bank];
+      issue_close[bank] = pick[bank][16];
+      issue_slot[bank] = head_slot;
+      issue_tag[bank] = pick[bank][16] ? head_close_tag[9:2] : 8'd0;
+      issue_amount[bank] = pick[bank][16] ? head_close_count : 11'd0;
+      for (int index = 0; index < 16; index++) begin
+        issue_tag[bank] = issue_tag[bank] | ({8{pick[bank][index]}} & head_tag[index][9:2]);
+        issue_amount[bank] = issue_amount[bank] | ({11{pick[bank][index]}} & {6'd0, head_count[index]});
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      slot_pending[slot] = 1'b0;
+      for (int index = 0; index < DEPTH; index++) begin
+        slot_pending[slot] = slot_pending[slot] || (entry_valid[index] && (entry[index][WIDTH-1] == slot[0]));
+      end
+    end
+  end
+
+  assign busy = |entry_valid;
+
+endmodule

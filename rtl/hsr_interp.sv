@@ -1,0 +1,161 @@
+// Depth interpolation at the pixel centres of a block.
+// The block base 2 c + 8 a bx + 8 b by is seven terms (2 c and three shifted copies
+// each of a and b, picked by the index bits), reduced by carry-save adders to a
+// sum and a carry in the first stage. In the second stage each lane adds its pixel
+// offset, which holds the rounding constant, and shifts and clamps the result to 24
+// bits. With 8 lanes a lane takes pixel 2 m in the second stage and 2 m + 1 in the third.
+module hsr_interp #(
+  parameter int LANES = 16
+) (
+  input  logic                     clk,
+  input  logic                     scan_en,
+
+  // block in the input register
+  input  logic                     issue_block,
+  input  logic [2:0]               block_x,
+  input  logic [2:0]               block_y,
+  input  logic [23:0]              plane_a,
+  input  logic [23:0]              plane_b,
+  input  logic [31:0]              plane_c,
+
+  // block one and two stages later
+  input  logic                     stage1_block,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic                     stage2_block,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [15:0][27:0]        pixel_offset,
+
+  output logic [LANES-1:0][23:0]   lane_depth
+);
+
+  localparam int WIDTH = 34;
+
+  function automatic logic [WIDTH-1:0] csa_sum(input logic [WIDTH-1:0] x, input logic [WIDTH-1:0] y, input logic [WIDTH-1:0] z);
+    return x ^ y ^ z;
+  endfunction
+
+  // The carry out of the top bit is dropped, as the sum is taken modulo 2^34.
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic logic [WIDTH-1:0] csa_carry(input logic [WIDTH-1:0] x, input logic [WIDTH-1:0] y, input logic [WIDTH-1:0] z);
+    logic [WIDTH-1:0] majority;
+    majority = (x & y) | (x & z) | (y & z);
+    return {majority[WIDTH-2:0], 1'b0};
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
+
+  // base terms
+  logic [WIDTH-1:0] a_wide;
+  logic [WIDTH-1:0] b_wide;
+  logic [6:0][WIDTH-1:0] term;
+
+  assign a_wide = {{(WIDTH - 24){plane_a[23]}}, plane_a};
+  assign b_wide = {{(WIDTH - 24){plane_b[23]}}, plane_b};
+  assign term[0] = {plane_c[31], plane_c, 1'b0};
+  assign term[1] = block_x[0] ? (a_wide << 3) : '0;
+  assign term[2] = block_x[1] ? (a_wide << 4) : '0;
+  assign term[3] = block_x[2] ? (a_wide << 5) : '0;
+  assign term[4] = block_y[0] ? (b_wide << 3) : '0;
+  assign term[5] = block_y[1] ? (b_wide << 4) : '0;
+  assign term[6] = block_y[2] ? (b_wide << 5) : '0;
+
+  // seven to two, four levels
+  logic [WIDTH-1:0] level1_sum0;
+  logic [WIDTH-1:0] level1_carry0;
+  logic [WIDTH-1:0] level1_sum1;
+  logic [WIDTH-1:0] level1_carry1;
+  logic [WIDTH-1:0] level2_sum;
+  logic [WIDTH-1:0] level2_carry;
+  logic [WIDTH-1:0] level3_sum;
+  logic [WIDTH-1:0] level3_carry;
+  logic [WIDTH-1:0] base_sum_next;
+  logic [WIDTH-1:0] base_carry_next;
+
+  assign level1_sum0 = csa_sum(term[0], term[1], term[2]);
+  assign level1_carry0 = csa_carry(term[0], term[1], term[2]);
+  assign level1_sum1 = csa_sum(term[3], term[4], term[5]);
+  assign level1_carry1 = csa_carry(term[3], term[4], term[5]);
+  assign level2_sum = csa_sum(level1_sum0, level1_carry0, level1_sum1);
+  assign level2_carry = csa_carry(level1_sum0, level1_carry0, level1_sum1);
+  assign level3_sum = csa_sum(level2_sum, level2_carry, level1_carry1);
+  assign level3_carry = csa_carry(level2_sum, level2_carry, level1_carry1);
+  assign base_sum_next = csa_sum(level3_sum, level3_carry, term[6]);
+  assign base_carry_next = csa_carry(level3_sum, level3_carry, term[6]);
+
+  // base registers
+  logic             base_clk;
+  logic [WIDTH-1:0] base_sum;
+  logic [WIDTH-1:0] base_carry;
+
+  hsr_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (issue_block),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    base_sum <= base_sum_next;
+    base_carry <= base_carry_next;
+  end
+
+  // Values from 2^24 up clamp to the top, negative ones to 0.
+  function automatic logic [23:0] clamp_depth(input logic [WIDTH-1:0] total);
+    logic [23:0] depth;
+    if (total[WIDTH-1]) begin
+      depth = 24'd0;
+    end else if (|total[WIDTH-2:29]) begin
+      depth = 24'hFF_FFFF;
+    end else begin
+      depth = total[28:5];
+    end
+    return depth;
+  endfunction
+
+  // lane adders
+  logic                   depth_enable;
+  logic                   depth_clk;
+  logic [LANES-1:0][23:0] depth_next;
+
+  if (LANES == 16) begin : g_full
+
+    assign depth_enable = stage1_block;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      logic [WIDTH-1:0] offset_wide;
+      logic [WIDTH-1:0] total;
+
+      assign offset_wide = {{(WIDTH - 28){pixel_offset[lane][27]}}, pixel_offset[lane]};
+      assign total = csa_sum(base_sum, base_carry, offset_wide) + csa_carry(base_sum, base_carry, offset_wide);
+      assign depth_next[lane] = clamp_depth(total);
+    end
+
+  end else begin : g_half
+
+    // stage1_block: pixel 2 m, stage2_block: pixel 2 m + 1
+    assign depth_enable = stage1_block | stage2_block;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      logic [27:0]      offset;
+      logic [WIDTH-1:0] offset_wide;
+      logic [WIDTH-1:0] total;
+
+      assign offset = stage2_block ? pixel_offset[2 * lane + 1] : pixel_offset[2 * lane];
+      assign offset_wide = {{(WIDTH - 28){offset[27]}}, offset};
+      assign total = csa_sum(base_sum, base_carry, offset_wide) + csa_carry(base_sum, base_carry, offset_wide);
+      assign depth_next[lane] = clamp_depth(total);
+    end
+
+  end
+
+  hsr_clock_gate u_depth_gate (
+    .clk         (clk),
+    .enable      (depth_enable),
+    .test_enable (scan_en),
+    .gated_clk   (depth_clk)
+  );
+
+  always_ff @(posedge depth_clk) begin
+    lane_depth <= depth_next;
+  end
+
+endmodule

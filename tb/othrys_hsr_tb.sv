@@ -1,0 +1,1295 @@
+// Othrys-HSR top-level testbench, checked against hsr_model_pkg
+`timescale 1ns/1ps
+
+module othrys_hsr_tb;
+
+  import hsr_pkg::*;
+  import hsr_model_pkg::*;
+
+  // clocks and resets
+  realtime period_ns = 0.952;
+  logic    clk       = 1'b0;
+  logic    pclk      = 1'b0;
+  logic    rst_n     = 1'b0;
+  logic    presetn   = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // pclk starts at an odd phase so that the two clocks never line up
+  initial begin
+    #3.137;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // ports
+  logic         rast_valid  = 1'b0;
+  logic         rast_ready;
+  logic [143:0] rast_data   = '0;
+  logic         shd_valid;
+  logic         shd_ready   = 1'b0;
+  logic [39:0]  shd_data;
+  logic         rel_valid;
+  logic         rel_ready   = 1'b0;
+  logic [15:0]  rel_data;
+  logic         apb_psel    = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite  = 1'b0;
+  logic [11:0]  apb_paddr   = '0;
+  logic [31:0]  apb_pwdata  = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en     = 1'b0;
+  logic [15:0]  scan_in     = '0;
+  logic [15:0]  scan_out;
+
+  othrys_hsr dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .rast_valid  (rast_valid),
+    .rast_ready  (rast_ready),
+    .rast_data   (rast_data),
+    .shd_valid   (shd_valid),
+    .shd_ready   (shd_ready),
+    .shd_data    (shd_data),
+    .rel_valid   (rel_valid),
+    .rel_ready   (rel_ready),
+    .rel_data    (rel_data),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // run options
+  string    test_name = "random";
+  int       seed      = 1;
+  hsr_model model     = new();
+  hsr_random rng      = new(1);
+  int       lanes     = 16;
+  int       errors    = 0;
+  longint   cycle     = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20) $display("ERROR @%0t cycle %0d: %s", $realtime, cycle, message);
+    if (errors == 20) $display("ERROR: further errors not printed");
+  endfunction
+
+  // source queue and back-pressure knobs
+  typedef struct {
+    logic [143:0] record;
+    int           gap;
+    bit           window_start;
+    bit           window_end;
+  } entry_t;
+
+  entry_t   source_queue[$];
+  entry_t   offered;
+  int       gap_percent   = 0;
+  int       shd_percent   = 100;
+  int       rel_percent   = 100;
+  bit       shd_hold      = 1'b0;
+  bit       rel_hold      = 1'b0;
+  int       pending_gap   = -1;
+  bit       rast_taken    = 1'b0;
+
+  // transfer statistics
+  longint   accepted_records = 0;
+  longint   accepted_blocks  = 0;
+  longint   shade_records    = 0;
+  longint   release_records  = 0;
+  longint   last_activity    = 0;
+  bit       window_open      = 1'b0;
+  longint   window_first     = 0;
+  longint   window_last      = 0;
+  longint   window_blocks    = 0;
+  realtime  window_start_ns  = 0;
+  realtime  window_end_ns    = 0;
+
+  // reset tracking on clk edges
+  int       low_edges    = 0;
+  int       high_edges   = 0;
+  bit       reset_seen   = 1'b0;
+  bit       model_reset  = 1'b0;
+  bit       checking     = 1'b0;
+  realtime  core_reset_effect_ns = -1;
+  realtime  core_reset_end_ns    = -1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      low_edges  <= low_edges + 1;
+      high_edges <= 0;
+      if (low_edges + 1 == 3) begin
+        reset_seen <= 1'b1;
+        core_reset_effect_ns <= $realtime;
+      end
+    end else begin
+      low_edges <= 0;
+      if (reset_seen) begin
+        high_edges <= high_edges + 1;
+        if (high_edges + 1 == 3) core_reset_end_ns <= $realtime;
+        if (high_edges + 1 == 4) reset_seen <= 1'b0;
+      end
+    end
+  end
+
+  // previous output state, for the valid/ready rule
+  bit          shd_stalled = 1'b0;
+  logic [39:0] shd_held    = '0;
+  bit          rel_stalled = 1'b0;
+  logic [15:0] rel_held    = '0;
+
+  // scoreboard
+  function automatic void check_shade(logic [39:0] data);
+    shade_t head;
+    int     group_size;
+    int     match;
+    string  tags;
+    if (model.shade_queue.size() == 0) begin
+      fail($sformatf("unexpected shading record tag %0d block %0d mask %h tile %0d last %0d",
+                     data[9:0], data[15:10], data[31:16], data[38:32], data[39]));
+      return;
+    end
+    head = model.shade_queue[0];
+    group_size = 0;
+    match = -1;
+    tags = "";
+    while (group_size < model.shade_queue.size()
+           && model.shade_queue[group_size].serial == head.serial
+           && model.shade_queue[group_size].block == head.block) begin
+      if (model.shade_queue[group_size].tag == data[9:0] && match < 0) match = group_size;
+      tags = {tags, $sformatf(" %0d", model.shade_queue[group_size].tag)};
+      group_size++;
+    end
+    if (data[15:10] != head.block || match < 0) begin
+      fail($sformatf("shading record tag %0d block %0d, expected block %0d of tile %0d with tags%s",
+                     data[9:0], data[15:10], head.block, head.tile, tags));
+      model.shade_queue.delete(0);
+      return;
+    end
+    head = model.shade_queue[match];
+    if (data[31:16] != head.mask)
+      fail($sformatf("shading tile %0d block %0d tag %0d: mask %h, expected %h",
+                     head.tile, head.block, head.tag, data[31:16], head.mask));
+    if (data[38:32] != head.tile[6:0])
+      fail($sformatf("shading block %0d tag %0d: tile bits %0d, expected %0d",
+                     head.block, head.tag, data[38:32], head.tile[6:0]));
+    if (data[39] != (head.final_block && group_size == 1))
+      fail($sformatf("shading tile %0d block %0d tag %0d: last %0d, expected %0d",
+                     head.tile, head.block, head.tag, data[39], !data[39]));
+    model.shade_queue.delete(match);
+  endfunction
+
+  function automatic void check_release(logic [15:0] data);
+    foreach (model.release_queue[position]) begin
+      if (model.release_queue[position].tag == data[9:0]
+          && model.release_queue[position].tile[5:0] == data[15:10]) begin
+        model.release_queue.delete(position);
+        return;
+      end
+    end
+    fail($sformatf("unexpected release of tag %0d tile bits %0d", data[9:0], data[15:10]));
+  endfunction
+
+  // Inputs change at the falling edge and everything is sampled a quarter
+  // period later, so the bench never races the design's clock gates.
+  always begin
+    @(negedge clk);
+
+    if (rast_taken) begin
+      rast_valid = 1'b0;
+      rast_taken = 1'b0;
+    end
+    if (!rast_valid && source_queue.size() > 0) begin
+      if (pending_gap < 0) begin
+        pending_gap = source_queue[0].gap;
+        while (gap_percent > 0 && rng.chance(gap_percent) && pending_gap < 40) pending_gap++;
+      end
+      if (pending_gap > 0) begin
+        pending_gap--;
+      end else begin
+        offered     = source_queue.pop_front();
+        rast_data   = offered.record;
+        rast_valid  = 1'b1;
+        pending_gap = -1;
+      end
+    end
+    shd_ready = !shd_hold && (shd_percent >= 100 || rng.chance(shd_percent));
+    rel_ready = !rel_hold && (rel_percent >= 100 || rng.chance(rel_percent));
+
+    #(period_ns / 4.0);
+    cycle++;
+
+    // core reset takes effect: the model forgets everything in flight
+    if (!rst_n && low_edges >= 3 && !model_reset) begin
+      checking = 1'b1;
+      model.reset();
+      model_reset = 1'b1;
+      shd_stalled = 1'b0;
+      rel_stalled = 1'b0;
+    end
+    if (rst_n) model_reset = 1'b0;
+    if (checking && ((!rst_n && low_edges >= 3) || (rst_n && reset_seen && high_edges <= 3))) begin
+      if (rast_ready !== 1'b0) fail("rast_ready high during core reset or the cycle after");
+      if (shd_valid !== 1'b0) fail("shd_valid high during core reset");
+      if (rel_valid !== 1'b0) fail("rel_valid high during core reset");
+    end
+
+    // rasterizer transfer at the coming edge
+    if (rast_valid && rast_ready === 1'b1) begin
+      int code;
+      if (offered.window_start && !window_open) begin
+        window_open     = 1'b1;
+        window_first    = cycle;
+        window_blocks   = 0;
+        window_start_ns = $realtime;
+      end
+      code = model.accept(rast_data);
+      accepted_records++;
+      if (code == 0 && rast_data[REC_TYPE_HI:REC_TYPE_LO] == REC_BLOCK) begin
+        accepted_blocks++;
+        if (window_open) window_blocks++;
+      end
+      if (offered.window_end && window_open) begin
+        window_open   = 1'b0;
+        window_last   = cycle;
+        window_end_ns = $realtime;
+      end
+      rast_taken    = 1'b1;
+      last_activity = cycle;
+    end else if (rast_valid && offered.window_start && !window_open) begin
+      window_open     = 1'b1;
+      window_first    = cycle;
+      window_blocks   = 0;
+      window_start_ns = $realtime;
+    end
+
+    // shading sink
+    if (checking && rst_n && !reset_seen) begin
+      if (shd_stalled && (shd_valid !== 1'b1 || shd_data !== shd_held))
+        fail($sformatf("shading record changed before its transfer (held %h, now valid %b data %h)",
+                       shd_held, shd_valid, shd_data));
+      if (rel_stalled && (rel_valid !== 1'b1 || rel_data !== rel_held))
+        fail($sformatf("release record changed before its transfer (held %h, now valid %b data %h)",
+                       rel_held, rel_valid, rel_data));
+    end
+    shd_stalled = 1'b0;
+    rel_stalled = 1'b0;
+    if (checking && shd_valid === 1'b1) begin
+      if (shd_ready) begin
+        check_shade(shd_data);
+        shade_records++;
+        last_activity = cycle;
+      end else begin
+        shd_stalled = 1'b1;
+        shd_held    = shd_data;
+      end
+    end
+    if (checking && rel_valid === 1'b1) begin
+      if (rel_ready) begin
+        check_release(rel_data);
+        release_records++;
+        last_activity = cycle;
+      end else begin
+        rel_stalled = 1'b1;
+        rel_held    = rel_data;
+      end
+    end
+  end
+
+  // watchdog
+  realtime watchdog_ns = 20000.0;
+
+  initial begin
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    #1;
+    #(watchdog_ns);
+    $display("ERROR: watchdog expired at %0t", $realtime);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // APB master, driven at the falling edge of pclk and sampled 2.5 ns later
+  realtime apb_start_ns;
+  realtime apb_end_ns;
+  bit      apb_ok_wait = 1'b1;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr, output bit cut);
+    int waits;
+    rdata  = '0;
+    slverr = 1'b0;
+    cut    = 1'b0;
+    @(negedge pclk);
+    apb_psel     = 1'b1;
+    apb_penable  = 1'b0;
+    apb_pwrite   = write;
+    apb_paddr    = address;
+    apb_pwdata   = wdata;
+    apb_start_ns = $realtime;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      #2.5;
+      if (!presetn) begin
+        cut = 1'b1;
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        if (waits == 0 && apb_ok_wait) fail($sformatf("APB access to %h ended without a wait state", address));
+        rdata  = apb_prdata;
+        slverr = apb_pslverr;
+        @(negedge pclk);
+        break;
+      end
+      waits++;
+      if (waits > 300) begin
+        fail($sformatf("APB access to %h never ended", address));
+        break;
+      end
+      @(negedge pclk);
+    end
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_end_ns  = $realtime;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit slverr;
+    bit cut;
+    apb_access(1'b0, address, '0, data, slverr, cut);
+    if (cut) fail($sformatf("APB read of %h cut by presetn", address));
+    else if (slverr) fail($sformatf("APB read of %h ended with pslverr", address));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit slverr;
+    bit cut;
+    apb_access(1'b1, address, data, unused, slverr, cut);
+    if (cut) fail($sformatf("APB write of %h cut by presetn", address));
+    else if (slverr) fail($sformatf("APB write of %h ended with pslverr", address));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== expected) fail($sformatf("%s reads %h, expected %h", name, data, expected));
+  endtask
+
+  // expected SCRATCH, cleared by a core reset
+  logic [31:0] scratch_expected = '0;
+
+  // core registers against the model; only while idle
+  task automatic check_registers(input string where);
+    logic [31:0] status;
+    apb_read(REG_STATUS, status);
+    if (status[3] !== 1'b1) fail($sformatf("%s: STATUS %h not idle", where, status));
+    if (status[0] !== model.tile_open) fail($sformatf("%s: STATUS %h tile open, expected %0d", where, status, model.tile_open));
+    if (int'(status[1]) + int'(status[2]) != int'(model.tile_open))
+      fail($sformatf("%s: STATUS %h slot busy bits, expected %0d busy", where, status, model.tile_open));
+    expect_register(REG_TILE_COUNT, model.tile_count, {where, ": TILE_COUNT"});
+    expect_register(REG_BLOCK_COUNT, model.block_count, {where, ": BLOCK_COUNT"});
+    expect_register(REG_RELEASE_COUNT, model.release_count, {where, ": RELEASE_COUNT"});
+    expect_register(REG_ERROR_COUNT, model.error_count, {where, ": ERROR_COUNT"});
+    expect_register(REG_ERROR_INFO, model.error_info, {where, ": ERROR_INFO"});
+    expect_register(REG_SCRATCH, scratch_expected, {where, ": SCRATCH"});
+  endtask
+
+  task automatic clear_errors();
+    apb_write(REG_ERROR_COUNT, 32'h1);
+    apb_write(REG_ERROR_INFO, 32'h1);
+    model.error_count = 0;
+    model.error_info  = '0;
+  endtask
+
+  // wait until every record is accepted and every expected output has been seen
+  task automatic drain(input string where, input int limit = 20000);
+    longint start = cycle;
+    while (source_queue.size() > 0 || rast_valid || model.shade_queue.size() > 0
+           || model.release_queue.size() > 0) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: no drain after %0d cycles: %0d records unsent, %0d shading and %0d releases missing",
+                       where, limit, source_queue.size() + int'(rast_valid), model.shade_queue.size(),
+                       model.release_queue.size()));
+        if (model.shade_queue.size() > 0)
+          $display("  first missing shading record: tile %0d block %0d tag %0d mask %h",
+                   model.shade_queue[0].tile, model.shade_queue[0].block, model.shade_queue[0].tag,
+                   model.shade_queue[0].mask);
+        if (model.release_queue.size() > 0)
+          $display("  first missing release: tile %0d tag %0d",
+                   model.release_queue[0].tile, model.release_queue[0].tag);
+        model.shade_queue.delete();
+        model.release_queue.delete();
+        source_queue.delete();
+        break;
+      end
+    end
+    // stray outputs after the drain show up in the scoreboard
+    repeat (40) @(negedge clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // reset pulses; pins move away from clock edges
+  task automatic core_reset_pulse(realtime length_ns);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+    scratch_expected = '0;
+  endtask
+
+  task automatic wait_core_ready();
+    wait (rst_n && !reset_seen);
+    @(negedge clk);
+  endtask
+
+  task automatic apb_reset_pulse(realtime length_ns);
+    presetn = 1'b0;
+    #(length_ns);
+    presetn = 1'b1;
+  endtask
+
+  // record helpers
+  task automatic push(logic [143:0] record, int gap = 0);
+    entry_t entry;
+    entry.record       = record;
+    entry.gap          = gap;
+    entry.window_start = 1'b0;
+    entry.window_end   = 1'b0;
+    source_queue.push_back(entry);
+  endtask
+
+  task automatic mark_window();
+    source_queue[0].window_start = 1'b1;
+    source_queue[$].window_end   = 1'b1;
+  endtask
+
+  function automatic int window_rate();
+    longint cycles = window_last - window_first + 1;
+    if (cycles <= 0) return 0;
+    return int'((100 * window_blocks * (16 / lanes)) / cycles);
+  endfunction
+
+  // block coverage of a triangle, pixel centres tested in half-pixel units
+  function automatic logic [15:0] triangle_cover(int index, int x0, int y0, int x1, int y1, int x2, int y2);
+    logic [15:0] coverage = '0;
+    longint area = longint'(x1 - x0) * (y2 - y0) - longint'(y1 - y0) * (x2 - x0);
+    for (int pixel = 0; pixel < 16; pixel++) begin
+      longint px = 2 * (4 * (index % 8) + pixel % 4) + 1;
+      longint py = 2 * (4 * (index / 8) + pixel / 4) + 1;
+      longint e0 = longint'(2 * (x1 - x0)) * (py - 2 * y0) - longint'(2 * (y1 - y0)) * (px - 2 * x0);
+      longint e1 = longint'(2 * (x2 - x1)) * (py - 2 * y1) - longint'(2 * (y2 - y1)) * (px - 2 * x1);
+      longint e2 = longint'(2 * (x0 - x2)) * (py - 2 * y2) - longint'(2 * (y0 - y2)) * (px - 2 * x2);
+      if (area > 0) coverage[pixel] = e0 >= 0 && e1 >= 0 && e2 >= 0;
+      else if (area < 0) coverage[pixel] = e0 <= 0 && e1 <= 0 && e2 <= 0;
+    end
+    return coverage;
+  endfunction
+
+  function automatic int triangle_blocks(int x0, int y0, int x1, int y1, int x2, int y2);
+    int total = 0;
+    for (int index = 0; index < 64; index++)
+      if (triangle_cover(index, x0, y0, x1, y1, x2, y2) != 0) total++;
+    return total;
+  endfunction
+
+  // header followed by the triangle's blocks in raster order
+  task automatic push_triangle(header_t header, int x0, int y0, int x1, int y1, int x2, int y2);
+    int indices[$];
+    logic [15:0] coverages[$];
+    push(header_record(header));
+    for (int index = 0; index < 64; index++) begin
+      logic [15:0] coverage = triangle_cover(index, x0, y0, x1, y1, x2, y2);
+      if (coverage != 0) begin
+        indices.push_back(index);
+        coverages.push_back(coverage);
+      end
+    end
+    foreach (indices[position])
+      push(block_record(6'(indices[position]), coverages[position], position == indices.size() - 1));
+  endtask
+
+  task automatic push_full_tile(header_t header);
+    push(header_record(header));
+    for (int index = 0; index < 64; index++) push(block_record(6'(index), 16'hFFFF, index == 63));
+  endtask
+
+  // plane through depth z0 at the origin with slopes in 1/16 unit per pixel
+  function automatic header_t plane(header_t header, int z0, int slope_x, int slope_y);
+    header.a = 24'(slope_x);
+    header.b = 24'(slope_y);
+    header.c = 32'(z0 * 16);
+    return header;
+  endfunction
+
+  // a large triangle, retried until its block count is in range
+  task automatic large_triangle(output int x0, output int y0, output int x1, output int y1,
+                                output int x2, output int y2, input int low, input int high);
+    int blocks;
+    do begin
+      x0 = rng.range(-12, 44);  y0 = rng.range(-12, 44);
+      x1 = rng.range(-12, 44);  y1 = rng.range(-12, 44);
+      x2 = rng.range(-12, 44);  y2 = rng.range(-12, 44);
+      blocks = triangle_blocks(x0, y0, x1, y1, x2, y2);
+    end while (blocks < low || blocks > high);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // start-up
+
+  task automatic start_up();
+    logic [31:0] data;
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    #60;
+    presetn = 1'b1;
+    #7.3;
+    rst_n = 1'b1;
+    wait_core_ready();
+    repeat (3) @(negedge pclk);
+    apb_read(REG_ID, data);
+    if (data !== ID_VALUE) fail($sformatf("ID reads %h", data));
+    apb_read(REG_CONFIG, data);
+    lanes = int'(data[4:0]);
+    if (lanes != 8 && lanes != 16) begin
+      fail($sformatf("CONFIG reads %h, LANES must be 8 or 16", data));
+      lanes = 16;
+    end
+    $display("LANES %0d, clk period %0.3f ns", lanes, period_ns);
+  endtask
+
+  task automatic finish_test();
+    $display("records %0d, blocks %0d, shading records %0d, releases %0d, cycles %0d",
+             accepted_records, accepted_blocks, shade_records, release_records, cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // sustained workload
+
+  // One tile of the workload scene: a background over the whole tile, two
+  // opaque triangles, a stencil-only triangle that marks a region and a
+  // triangle drawn only outside that region.
+  task automatic workload_tile(int tile);
+    header_t header;
+    int x0, y0, x1, y1, x2, y2;
+    push(tile_start(16'(tile), 24'hFFFFFF, 8'h00));
+
+    header = plane(default_header(10'd0), 24'hC00000 + rng.range(0, 4096), rng.range(-256, 256), rng.range(-256, 256));
+    push_full_tile(header);
+
+    header = plane(default_header(10'd1), 24'h700000 + rng.range(0, 65536), rng.range(-4096, 4096), rng.range(-4096, 4096));
+    large_triangle(x0, y0, x1, y1, x2, y2, 20, 40);
+    push_triangle(header, x0, y0, x1, y1, x2, y2);
+
+    header = plane(default_header(10'd2), 24'h600000 + rng.range(0, 65536), rng.range(-4096, 4096), rng.range(-4096, 4096));
+    header.zwrite   = 1'b0;
+    header.tagwrite = 1'b0;
+    header.zpass    = SOP_REPLACE;
+    header.sref     = 8'h01;
+    header.swmask   = 8'h01;
+    large_triangle(x0, y0, x1, y1, x2, y2, 16, 32);
+    push_triangle(header, x0, y0, x1, y1, x2, y2);
+
+    header = plane(default_header(10'd3), 24'h500000 + rng.range(0, 65536), rng.range(-4096, 4096), rng.range(-4096, 4096));
+    header.sfunc = FUNC_EQUAL;
+    header.sref  = 8'h00;
+    header.smask = 8'h01;
+    large_triangle(x0, y0, x1, y1, x2, y2, 20, 40);
+    push_triangle(header, x0, y0, x1, y1, x2, y2);
+
+    header = plane(default_header(10'd4), 24'h680000 + rng.range(0, 65536), rng.range(-8192, 8192), rng.range(-8192, 8192));
+    large_triangle(x0, y0, x1, y1, x2, y2, 20, 40);
+    push_triangle(header, x0, y0, x1, y1, x2, y2);
+  endtask
+
+  task automatic test_workload();
+    int tiles = 16;
+    int records;
+    int blocks = 0;
+    rng = new(2024);
+    for (int tile = 0; tile < tiles; tile++) workload_tile(tile);
+    push(frame_end());
+    records = source_queue.size();
+    foreach (source_queue[position])
+      if (source_queue[position].record[REC_TYPE_HI:REC_TYPE_LO] == REC_BLOCK) blocks++;
+    mark_window();
+    $display("workload: %0d tiles, %0d records, %0d blocks, %0d headers and tile-starts, overdraw %0d.%02d, best rate %0d%%",
+             tiles, records, blocks, records - blocks, blocks / (64 * tiles), (100 * blocks / (64 * tiles)) % 100,
+             100 * blocks / records);
+    drain("workload");
+    $display("FIGURE block_rate_pct %0d", window_rate());
+    $display("FIGURE cycles %0d", window_last - window_first + 1);
+    $display("FIGURE window_start_ns %0d", longint'(window_start_ns));
+    $display("FIGURE window_end_ns %0d", longint'(window_end_ns));
+    check_registers("workload");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // small primitives and sparse tiles
+
+  task automatic test_small();
+    header_t header;
+    int records;
+    rng = new(77);
+    for (int tile = 0; tile < 4; tile++) begin
+      push(tile_start(16'(tile), 24'hFFFFFF, 8'h00));
+      for (int prim = 0; prim < 48; prim++) begin
+        int x0 = rng.range(0, 31);
+        int y0 = rng.range(0, 31);
+        int size = rng.range(3, 9);
+        header = plane(default_header(10'(prim)), rng.range(0, 24'hFFFFF0), rng.range(-2048, 2048), rng.range(-2048, 2048));
+        push_triangle(header, x0, y0, x0 + size, y0 + rng.range(0, size), x0 + rng.range(-size, size), y0 + size);
+      end
+    end
+    mark_window();
+    records = source_queue.size();
+    drain("small primitives");
+    $display("small primitives: %0d records, %0d blocks", records, window_blocks);
+    $display("FIGURE small_block_rate_pct %0d", window_rate());
+
+    // sparse tiles of one header and 16 blocks each
+    for (int tile = 0; tile < 12; tile++) begin
+      int first = rng.range(0, 47);
+      push(tile_start(16'(100 + tile), 24'hFFFFFF, 8'h00));
+      header = plane(default_header(10'(rng.range(0, 1023))), rng.range(0, 24'hFFFFF0), 0, 0);
+      push(header_record(header));
+      for (int block = 0; block < 16; block++)
+        push(block_record(6'(first + block), 16'(rng.next()) | 16'h0001, block == 15));
+    end
+    push(frame_end());
+    mark_window();
+    drain("sparse tiles");
+    $display("FIGURE sparse_block_rate_pct %0d", window_rate());
+    check_registers("small");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // directed cases
+
+  // R1: last block of a tile and first block of the next on one index
+  task automatic case_tile_boundary();
+    header_t header;
+    for (int gap = 0; gap <= 4; gap++) begin
+      for (int filler = 0; filler <= 1; filler++) begin
+        int index = 9 + gap;
+        // tile N leaves near depth and stencil 0x33 at the index
+        push(tile_start(16'(200 + 4 * gap + 2 * filler), 24'hFFFFFF, 8'h00));
+        header = plane(default_header(10'd3), 100, 0, 0);
+        header.zpass = SOP_REPLACE;
+        header.sref  = 8'h33;
+        push(header_record(header));
+        push(block_record(6'(index - 1), 16'hFFFF, 1'b0));
+        push(block_record(6'(index), 16'hFFFF, 1'b1));
+        // tile N+1, first block on the same index after the gap
+        push(tile_start(16'(201 + 4 * gap + 2 * filler), 24'h800000, 8'h00), filler ? 0 : gap);
+        if (filler) for (int extra = 0; extra < gap; extra++) push(header_record(default_header(10'(extra))));
+        header = plane(default_header(10'(gap + 1)), 5000, 0, 0);
+        push(header_record(header), filler ? 0 : gap);
+        push(block_record(6'(index), 16'h000F, 1'b1), filler ? 0 : gap);
+        // later primitives see the clear values in the uncovered pixels
+        header = plane(default_header(10'(gap + 2)), 6000, 0, 0);
+        header.sfunc = FUNC_EQUAL;
+        push(header_record(header));
+        push(block_record(6'(index), 16'hFFF0, 1'b1));
+        header = plane(default_header(10'(gap + 3)), 4000, 0, 0);
+        push(header_record(header));
+        push(block_record(6'(index), 16'h0003, 1'b1));
+      end
+    end
+    push(frame_end());
+    drain("tile boundary");
+  endtask
+
+  // R2: shading held low across two tile ends, back-to-back tile-starts, empty tiles
+  task automatic case_flush_stall();
+    header_t header;
+    shd_hold = 1'b1;
+    for (int tile = 0; tile < 3; tile++) begin
+      push(tile_start(16'(300 + tile), 24'hFFFFFF, 8'h00));
+      for (int prim = 0; prim < 3; prim++) begin
+        header = plane(default_header(10'(prim * 5)), 9000 - 1000 * prim, 16 * prim, -8 * prim);
+        push(header_record(header));
+        for (int index = prim * 12; index < prim * 12 + 30; index++)
+          push(block_record(6'(index), 16'hFFFF >> prim, index == prim * 12 + 29));
+      end
+    end
+    wait_cycles(400);
+    shd_hold = 1'b0;
+    for (int tile = 0; tile < 6; tile++) push(tile_start(16'(310 + tile)));
+    push(frame_end());
+    push(frame_end());
+    for (int tile = 0; tile < 4; tile++) push(tile_start(16'(320 + tile)));
+    header = default_header(10'd7);
+    push(header_record(header));
+    push(block_record(6'd63, 16'h8001, 1'b1));
+    push(frame_end());
+    drain("flush stall");
+  endtask
+
+  // R3: overwrites of one counter at distances 1, 2 and 3
+  task automatic case_counter_distance();
+    header_t header;
+    for (int distance = 1; distance <= 3; distance++) begin
+      for (int keep = 0; keep <= 1; keep++) begin
+        push(tile_start(16'(400 + 2 * distance + keep)));
+        // bank 0 owners: tag 4 in blocks 0 and distance, tags 8 and 12 between
+        header = plane(default_header(10'd4), 9000, 0, 0);
+        push(header_record(header));
+        push(block_record(6'd0, keep ? 16'h0003 : 16'h0001, 1'b0));
+        push(block_record(6'(distance), 16'h0001, 1'b1));
+        header = plane(default_header(10'd8), 9000, 0, 0);
+        push(header_record(header));
+        for (int index = 1; index < distance; index++) push(block_record(6'(index), 16'h0001, 1'b0));
+        push(block_record(6'd10, 16'h0001, 1'b1));
+        header = plane(default_header(10'd12), 9000, 0, 0);
+        push(header_record(header));
+        push(block_record(6'd11, 16'h0001, 1'b1));
+        // one primitive in front takes them back to back
+        header = plane(default_header(10'd16), 100, 0, 0);
+        push(header_record(header));
+        for (int index = 0; index <= distance; index++) push(block_record(6'(index), 16'h0001, 1'b0));
+        push(block_record(6'd10, 16'h0001, 1'b0));
+        push(block_record(6'd11, 16'h0001, 1'b1));
+      end
+    end
+    // updates to one counter from blocks of different primitives, close together
+    push(tile_start(16'd420));
+    for (int prim = 0; prim < 8; prim++) begin
+      header = plane(default_header(10'(4 * prim)), 9000 - 10 * prim, 0, 0);
+      push(header_record(header));
+      push(block_record(6'(prim), 16'hFFFF, 1'b1));
+    end
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      header = plane(default_header(10'(40 + spacing)), 8000 - 100 * spacing, 0, 0);
+      push(header_record(header));
+      for (int repeat_count = 0; repeat_count < 4; repeat_count++)
+        for (int step = 0; step < spacing; step++)
+          push(block_record(6'(step), 16'(1 << (4 * repeat_count + spacing - 1)), 1'b0));
+      push(block_record(6'd63, 16'h0001, 1'b1));
+    end
+    push(frame_end());
+    drain("counter distance");
+  endtask
+
+  // R4: 256 one-block primitives, one per bank in each block, then one in front
+  task automatic case_release_burst();
+    header_t header;
+    push(tile_start(16'd500));
+    for (int index = 0; index < 64; index++)
+      for (int bank = 0; bank < 4; bank++) begin
+        header = plane(default_header(10'(4 * index + bank)), 9000, 0, 0);
+        push(header_record(header));
+        push(block_record(6'(index), 16'h000F << (4 * bank), 1'b1));
+      end
+    header = plane(default_header(10'd1000), 100, 0, 0);
+    push(header_record(header));
+    for (int index = 0; index < 64; index++) push(block_record(6'(index), 16'hFFFF, index == 63));
+    // window over the front primitive only
+    source_queue[source_queue.size() - 65].window_start = 1'b1;
+    source_queue[$].window_end = 1'b1;
+    push(frame_end());
+    drain("release burst");
+    $display("FIGURE burst_block_rate_pct %0d", window_rate());
+  endtask
+
+  // R15: a tag slot reused while its tile still has pending releases
+  task automatic case_slot_reuse();
+    header_t header;
+    push(tile_start(16'd600));
+    for (int tag = 0; tag < 1023; tag++) begin
+      header = plane(default_header(10'(tag)), 9000, 0, 0);
+      push(header_record(header));
+      push(block_record(6'(tag / 16), 16'(1 << (tag % 16)), 1'b1));
+    end
+    header = plane(default_header(10'd1023), 100, 0, 0);
+    push_full_tile(header);
+    push(tile_start(16'd601));
+    push_full_tile(plane(default_header(10'd0), 500, 0, 0));
+    push(tile_start(16'd602));
+    push_full_tile(plane(default_header(10'd9), 500, 0, 0));
+    push(frame_end());
+    drain("slot reuse");
+
+    // ordinary tiles with the release port nearly stalled
+    rel_percent = 3;
+    for (int tile = 0; tile < 6; tile++) begin
+      push(tile_start(16'(610 + tile)));
+      for (int prim = 0; prim < 12; prim++) begin
+        header = plane(default_header(10'(prim)), 9000 - 500 * prim, 0, 0);
+        push(header_record(header));
+        push(block_record(6'(tile), 16'hFFFF, 1'b0));
+        push(block_record(6'(tile + 1), 16'hFFFF, 1'b1));
+      end
+    end
+    push(frame_end());
+    drain("slot reuse, release stalled", 40000);
+    rel_percent = 100;
+  endtask
+
+  // R16 is in the reset run; R17: a primitive writing one pixel twice
+  task automatic case_repeated_pixel();
+    header_t header;
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      push(tile_start(16'(700 + spacing)));
+      header = plane(default_header(10'd5), 9000, 0, 0);
+      header.zfunc = FUNC_ALWAYS;
+      push(header_record(header));
+      push(block_record(6'd20, 16'h0010, 1'b0));
+      for (int step = 1; step < spacing; step++) push(block_record(6'(30 + step), 16'h0000, 1'b0));
+      push(block_record(6'd20, 16'h0010, 1'b1));
+      header = plane(default_header(10'd6), 100, 0, 0);
+      push(header_record(header));
+      push(block_record(6'd20, 16'h0010, 1'b1));
+    end
+    push(frame_end());
+    drain("repeated pixel");
+  endtask
+
+  // R18: stencil write mask on a block's first write of a tile
+  task automatic case_stencil_first_write();
+    header_t header;
+    for (int spacing = 1; spacing <= 8; spacing++) begin
+      // previous tile leaves stencil 0xFF at the index
+      push(tile_start(16'(800 + 2 * spacing), 24'hFFFFFF, 8'h00));
+      header = plane(default_header(10'd0), 100, 0, 0);
+      header.zpass = SOP_REPLACE;
+      header.sref  = 8'hFF;
+      push(header_record(header));
+      push(block_record(6'(spacing), 16'hFFFF, 1'b1));
+      // new tile: a failing test replaces with 0x05 under mask 0x0F, then the same index is tested again
+      push(tile_start(16'(801 + 2 * spacing), 24'hFFFFFF, 8'h00));
+      header = plane(default_header(10'd1), 100, 0, 0);
+      header.sfunc  = FUNC_EQUAL;
+      header.sref   = 8'h05;
+      header.smask  = 8'hFF;
+      header.swmask = 8'h0F;
+      header.sfail  = SOP_REPLACE;
+      push(header_record(header));
+      push(block_record(6'(spacing), 16'hFFFF, 1'b0));
+      for (int step = 1; step < spacing; step++) push(block_record(6'(40 + step), 16'h0001, 1'b0));
+      push(block_record(6'(spacing), 16'hFFFF, 1'b1));
+      header = plane(default_header(10'd2), 50, 0, 0);
+      header.sfunc = FUNC_EQUAL;
+      header.sref  = 8'h05;
+      push(header_record(header));
+      push(block_record(6'(spacing), 16'hF0F0, 1'b1));
+    end
+    push(frame_end());
+    drain("stencil first write");
+  endtask
+
+  // R8: every drop code, error registers, later results against the model
+  task automatic case_error_records();
+    header_t header;
+    logic [143:0] reserved = '1;
+    clear_errors();
+
+    // code 2 before any tile, then code 1
+    push(header_record(default_header(10'd1)));
+    push(block_record(6'd0, 16'hFFFF, 1'b1));
+    drain("errors, no tile");
+    check_registers("after code 2");
+    push(reserved);
+    drain("errors, reserved");
+    check_registers("after code 1 behind code 2");
+    clear_errors();
+    push(reserved);
+    drain("errors, reserved");
+    check_registers("after code 1");
+    clear_errors();
+
+    // code 3 and 4 inside a tile, with the tile going on
+    push(tile_start(16'd900, 24'h400000, 8'h10));
+    push(block_record(6'd5, 16'hFFFF, 1'b0));
+    header = plane(default_header(10'd10), 1000, 0, 0);
+    push(header_record(header));
+    push(block_record(6'd5, 16'h00FF, 1'b0));
+    push(header_record(default_header(10'd10, 10)));
+    push(reserved);
+    push(block_record(6'd6, 16'h00FF, 1'b1));
+    push(block_record(6'd7, 16'hFFFF, 1'b1));
+    push(header_record(default_header(10'd9, 10)));
+    header = plane(default_header(10'd11), 900, 0, 0);
+    push(header_record(header));
+    push(block_record(6'd5, 16'h0F0F, 1'b1));
+    push(tile_start(16'd901));
+    drain("errors, codes 3 and 4");
+    check_registers("after codes 3 and 4");
+    clear_errors();
+
+    // code 2 after an end flag, code 4 for a repeated tag as the first error
+    push(frame_end());
+    push(header_record(default_header(10'd20)));
+    push(block_record(6'd1, 16'hFFFF, 1'b1));
+    push(tile_start(16'd902));
+    push(header_record(default_header(10'd20)));
+    push(block_record(6'd1, 16'hFFFF, 1'b0));
+    push(header_record(default_header(10'd20)));
+    push(block_record(6'd2, 16'hFFFF, 1'b1));
+    push(frame_end());
+    drain("errors, end flag");
+    check_registers("after code 2 at frame end");
+    clear_errors();
+    check_registers("after clear");
+  endtask
+
+  // R10: empty tiles and tiles whose primitives all fail
+  task automatic case_empty_tiles();
+    header_t header;
+    push(tile_start(16'd1000));
+    push(tile_start(16'd1001, 24'h000000, 8'h00));
+    header = default_header(10'd1, 50);
+    push(header_record(header));
+    for (int index = 0; index < 8; index++) push(block_record(6'(index), 16'hFFFF, index == 7));
+    header = default_header(10'd2, 0);
+    header.zfunc = FUNC_NEVER;
+    push(header_record(header));
+    push(block_record(6'd9, 16'hFFFF, 1'b1));
+    header = default_header(10'd3, 0);
+    header.tagwrite = 1'b0;
+    header.zfunc = FUNC_ALWAYS;
+    push(header_record(header));
+    push(block_record(6'd10, 16'hFFFF, 1'b1));
+    push(header_record(default_header(10'd4)));
+    header = default_header(10'd5, 10);
+    push(header_record(header));
+    push(block_record(6'd11, 16'h0000, 1'b1));
+    push(tile_start(16'd1002));
+    // every pixel fails the stencil test
+    push(tile_start(16'd1003, 24'hFFFFFF, 8'h00));
+    header = default_header(10'd0, 10);
+    header.sfunc = FUNC_EQUAL;
+    header.sref  = 8'h01;
+    header.sfail = SOP_INCR;
+    push(header_record(header));
+    for (int index = 20; index < 24; index++) push(block_record(6'(index), 16'hFFFF, index == 23));
+    push(frame_end());
+    drain("empty tiles");
+  endtask
+
+  task automatic test_directed();
+    string only = "";
+    void'($value$plusargs("case=%s", only));
+    if (only == "" || only == "boundary") case_tile_boundary();
+    if (only == "" || only == "flush") case_flush_stall();
+    if (only == "" || only == "counter") case_counter_distance();
+    if (only == "" || only == "burst") case_release_burst();
+    if (only == "" || only == "reuse") case_slot_reuse();
+    if (only == "" || only == "pixel") case_repeated_pixel();
+    if (only == "" || only == "stencil") case_stencil_first_write();
+    if (only == "" || only == "errors") case_error_records();
+    if (only == "" || only == "empty") case_empty_tiles();
+    check_registers("directed");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // random traffic
+
+  function automatic header_t random_header(logic [9:0] tag);
+    header_t header;
+    int pick;
+    header = default_header(tag);
+    header.a = 24'(rng.chance(10) ? rng.next() : rng.range(-8192, 8192));
+    header.b = 24'(rng.chance(10) ? rng.next() : rng.range(-8192, 8192));
+    header.c = 32'(rng.chance(5) ? rng.next() : 16 * rng.range(-1000, 24'hFFFFFF + 1000));
+    pick = rng.range(0, 9);
+    header.zfunc    = pick < 5 ? FUNC_LESS : 3'(rng.range(0, 7));
+    header.zwrite   = rng.chance(85);
+    header.tagwrite = rng.chance(90);
+    if (rng.chance(30)) begin
+      header.sfunc  = 3'(rng.range(0, 7));
+      header.sref   = 8'(rng.next());
+      header.smask  = rng.chance(50) ? 8'hFF : 8'(rng.next());
+      header.swmask = rng.chance(50) ? 8'hFF : 8'(rng.next());
+      header.sfail  = 3'(rng.range(0, 7));
+      header.zfail  = 3'(rng.range(0, 7));
+      header.zpass  = 3'(rng.range(0, 7));
+    end
+    return header;
+  endfunction
+
+  function automatic logic [15:0] random_cover();
+    int pick = rng.range(0, 19);
+    if (pick < 7) return 16'hFFFF;
+    if (pick == 7) return 16'h0000;
+    if (pick < 12) return 16'(1 << rng.range(0, 15));
+    return 16'(rng.next());
+  endfunction
+
+  task automatic random_tile(int tile);
+    int tag = rng.range(-1, 20);
+    int prims = rng.range(0, 14);
+    push(tile_start(16'(tile), rng.chance(70) ? 24'hFFFFFF : 24'(rng.next()), rng.chance(70) ? 8'h00 : 8'(rng.next())),
+         rng.chance(10) ? rng.range(1, 6) : 0);
+    for (int prim = 0; prim < prims; prim++) begin
+      int blocks;
+      int index;
+      tag += rng.chance(80) ? 1 : rng.range(1, 60);
+      if (tag > 1023) break;
+      if (rng.chance(40)) begin
+        int x0, y0, x1, y1, x2, y2;
+        large_triangle(x0, y0, x1, y1, x2, y2, 1, rng.chance(50) ? 12 : 64);
+        push_triangle(random_header(10'(tag)), x0, y0, x1, y1, x2, y2);
+        continue;
+      end
+      push(header_record(random_header(10'(tag))));
+      blocks = rng.range(0, 12);
+      index = rng.range(0, 63);
+      for (int block = 0; block < blocks; block++) begin
+        int pick = rng.range(0, 9);
+        if (pick < 4) index = (index + 1) % 64;
+        else if (pick < 7) index = rng.range(0, 63);
+        push(block_record(6'(index), random_cover(), block == blocks - 1 && rng.chance(85)),
+             rng.chance(5) ? rng.range(1, 4) : 0);
+      end
+      // occasional records out of order
+      if (rng.chance(4)) push('1);
+      if (rng.chance(4)) push(block_record(6'(rng.range(0, 63)), 16'hFFFF, 1'b1));
+      if (rng.chance(4)) push(header_record(random_header(10'(rng.range(0, tag)))));
+    end
+    if (rng.chance(10)) begin
+      push(frame_end());
+      if (rng.chance(50)) push(header_record(random_header(10'd0)));
+      if (rng.chance(50)) push(block_record(6'd0, 16'hFFFF, 1'b0));
+    end
+  endtask
+
+  task automatic random_knobs();
+    int pick = rng.range(0, 5);
+    gap_percent = pick == 0 ? 0 : rng.range(0, 60);
+    pick = rng.range(0, 5);
+    shd_percent = pick < 2 ? 100 : (pick < 4 ? rng.range(20, 90) : rng.range(2, 10));
+    pick = rng.range(0, 5);
+    rel_percent = pick < 2 ? 100 : (pick < 4 ? rng.range(20, 90) : rng.range(2, 10));
+  endtask
+
+  task automatic test_random();
+    int tile = rng.range(0, 65535);
+    for (int batch = 0; batch < 10; batch++) begin
+      random_knobs();
+      for (int count = 0; count < 6; count++) random_tile(tile++);
+      if (batch % 3 == 2) push(frame_end());
+      // register traffic while the records flow
+      while (source_queue.size() > 0) begin
+        logic [31:0] data;
+        logic [31:0] value = rng.next();
+        apb_write(REG_SCRATCH, value);
+        scratch_expected = value;
+        apb_read(REG_SCRATCH, data);
+        if (data !== value) fail($sformatf("SCRATCH reads %h after writing %h", data, value));
+        apb_read(REG_BLOCK_COUNT, data);
+        if (data > model.block_count) fail($sformatf("BLOCK_COUNT %0d ahead of the model's %0d", data, model.block_count));
+      end
+      drain($sformatf("random batch %0d", batch), 60000);
+      if (batch % 3 == 2) check_registers($sformatf("random batch %0d", batch));
+    end
+    gap_percent = 0;
+    shd_percent = 100;
+    rel_percent = 100;
+    push(frame_end());
+    drain("random end");
+    check_registers("random end");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // resets
+
+  // a short scene whose shading and releases are checked after each reset
+  task automatic probe_scene(int tile);
+    header_t header;
+    push(tile_start(16'(tile)));
+    header = plane(default_header(10'd1), 5000, 0, 0);
+    push(header_record(header));
+    for (int index = 0; index < 6; index++) push(block_record(6'(index), 16'hFFFF, index == 5));
+    header = plane(default_header(10'd2), 4000, 0, 0);
+    push(header_record(header));
+    for (int index = 0; index < 6; index++) push(block_record(6'(index), 16'hFFFF, index == 5));
+    push(frame_end());
+  endtask
+
+  // core reset in mid-traffic, then headers and blocks before the first tile-start
+  task automatic reset_mid_traffic(int round);
+    gap_percent = rng.range(0, 30);
+    shd_percent = rng.range(30, 100);
+    rel_percent = rng.range(30, 100);
+    for (int count = 0; count < 3; count++) random_tile(1100 + 3 * round + count);
+    wait_cycles(rng.range(5, 200));
+    core_reset_pulse(40.0);
+    source_queue.delete();
+    // offered on the first cycle that rast_ready can be high
+    push(header_record(default_header(10'd3)));
+    push(block_record(6'd4, 16'hFFFF, 1'b0));
+    push(block_record(6'd5, 16'hFFFF, 1'b1));
+    probe_scene(1150 + round);
+    drain($sformatf("reset round %0d", round));
+    gap_percent = 0;
+    shd_percent = 100;
+    rel_percent = 100;
+    check_registers($sformatf("reset round %0d", round));
+  endtask
+
+  // one reset during one cycle of an access to a core register
+  task automatic reset_in_access(bit core, int offset, bit write);
+    logic [31:0] old_value = rng.next();
+    logic [31:0] new_value = rng.next();
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit slverr;
+    bit cut;
+    realtime fall_ns;
+    apb_write(REG_SCRATCH, old_value);
+    scratch_expected = old_value;
+    fork
+      apb_access(write, REG_SCRATCH, new_value, rdata, slverr, cut);
+      begin
+        #(offset * 2.5 + 1.1);
+        fall_ns = $realtime;
+        if (core) core_reset_pulse(40.0);
+        else begin
+          @(posedge pclk);
+          #3.0;
+          apb_reset_pulse(40.0);
+        end
+      end
+    join
+    if (core) begin
+      wait_core_ready();
+      // an access that went on after the core entered reset must fail
+      if (apb_end_ns > core_reset_effect_ns + 40.0 && apb_start_ns < core_reset_end_ns && !slverr)
+        fail($sformatf("access started %0t, ended %0t without pslverr across the core reset at %0t",
+                       apb_start_ns, apb_end_ns, core_reset_effect_ns));
+      if (!write && !slverr && rdata !== old_value && rdata !== 32'h0)
+        fail($sformatf("SCRATCH read across a core reset gave %h, expected %h or 0", rdata, old_value));
+      scratch_expected = '0;
+      // the first access right after the reset
+      apb_read(REG_SCRATCH, data);
+      if (data !== 32'h0) fail($sformatf("SCRATCH %h after a core reset (write at offset %0d replayed?)", data, offset));
+    end else begin
+      wait (presetn);
+      if (!cut && !slverr && write) scratch_expected = new_value;
+      if (!cut && !slverr && !write && rdata !== old_value)
+        fail($sformatf("SCRATCH read before presetn gave %h, expected %h", rdata, old_value));
+      // the first access right after the reset
+      apb_access(1'b0, REG_SCRATCH, '0, data, slverr, cut);
+      if (slverr || cut) fail("first access after presetn failed");
+      else if (data !== scratch_expected && !(write && cut && data === new_value)) begin
+        if (!(write && data === new_value && fall_ns < apb_end_ns))
+          fail($sformatf("SCRATCH %h after presetn at offset %0d, expected %h", data, offset, scratch_expected));
+      end
+      scratch_expected = data;
+    end
+    apb_write(REG_SCRATCH, new_value ^ 32'hA5A5_5A5A);
+    scratch_expected = new_value ^ 32'hA5A5_5A5A;
+    expect_register(REG_SCRATCH, scratch_expected, "SCRATCH after reset");
+  endtask
+
+  task automatic test_resets();
+    bit slverr;
+    bit cut;
+    int rounds;
+
+    // reset in mid-traffic, each time followed by stray headers and blocks
+    for (int round = 0; round < 4; round++) reset_mid_traffic(round);
+
+    // presetn alone in mid-traffic: the core keeps running
+    clear_errors();
+    probe_scene(1200);
+    for (int count = 0; count < 4; count++) random_tile(1201 + count);
+    push(frame_end());
+    wait_cycles(rng.range(10, 100));
+    apb_reset_pulse(40.0);
+    drain("presetn in traffic");
+    check_registers("presetn in traffic");
+
+    // presetn with no access after a completed write of ERROR_COUNT must not repeat it
+    clear_errors();
+    push('1);
+    push('1);
+    drain("errors before presetn");
+    repeat (rng.range(1, 9)) @(negedge pclk);
+    #(rng.range(0, 90) * 0.1);
+    apb_reset_pulse(40.0);
+    check_registers("presetn after a write");
+
+    // each reset alone at each point of a core register access
+    rounds = 0;
+    for (int offset = 0; offset < 32; offset++) begin
+      reset_in_access(1'b1, offset, offset % 2 == 0);
+      reset_in_access(1'b0, offset, offset % 3 != 0);
+      rounds++;
+    end
+    $display("reset sweeps: %0d offsets for each reset", rounds);
+
+    // both resets together from a random start, at their minimum length
+    for (int round = 0; round < 3; round++) begin
+      logic [31:0] rdata;
+      gap_percent = rng.range(0, 30);
+      for (int count = 0; count < 2; count++) random_tile(1300 + 2 * round + count);
+      wait_cycles(rng.range(0, 120));
+      fork
+        apb_access(1'b1, REG_SCRATCH, 32'h1234_5678, rdata, slverr, cut);
+        core_reset_pulse(40.0);
+        begin
+          #(rng.range(0, 300) * 0.1);
+          apb_reset_pulse(40.0);
+        end
+      join
+      source_queue.delete();
+      wait_core_ready();
+      wait (presetn);
+      gap_percent = 0;
+      probe_scene(1310 + round);
+      drain($sformatf("both resets round %0d", round));
+      check_registers($sformatf("both resets round %0d", round));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(seed);
+    case (test_name)
+      "workload": watchdog_ns = 20000.0;
+      "small":    watchdog_ns = 20000.0;
+      "directed": watchdog_ns = 120000.0;
+      "resets":   watchdog_ns = 120000.0;
+      default:    watchdog_ns = 150000.0;
+    endcase
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "small":    test_small();
+      "directed": test_directed();
+      "random":   test_random();
+      "resets":   test_resets();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+endmodule
