@@ -30,7 +30,7 @@ RUN_TIME = env time -f 'Elapsed %e s, peak memory %M KB'
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan tapcell scan_swap pdn global_place scan_stitch \
-  repair_design place ci-flow checks clean FORCE
+  repair_design repair_timing detail_place place ci-flow checks clean FORCE
 
 # A stage restarts when the content of its inputs changes. Each stamp holds
 # the hashes of the stage's inputs and is rewritten only when they differ,
@@ -43,12 +43,15 @@ define stamp
 endef
 
 # Synthesis
+# The clock period for mapping is set in config.mk, so the SDC is an input of
+# the later stages only.
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(sort $(wildcard $(RTL_DIR)/*.sv)) $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/othrys_hsr.sdc,$(DONT_USE))
+	$(call stamp,$(sort $(wildcard $(RTL_DIR)/*.sv)) $(PROJECT_DIR)/flow/config.mk,$(DONT_USE))
 
 $(BUILD)/1_synth.odb: $(STAMPS)/synth
 	rm -f $(BUILD)/1_* $(BUILD)/clock_period.txt
 	$(ORFS) synth
+	cp $(BUILD)/1_2_yosys.v $(BUILD)/1_synth.v
 	set -o pipefail; ODB=$@ $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit \
 	  $(PROJECT_DIR)/scripts/cell_count.tcl 2>&1 | tee $(BUILD)/logs/1_cell_count.log
 
@@ -76,19 +79,24 @@ $(eval $(call stage,pdn,2_3_scan_swap,3_pdn))
 $(eval $(call stage,global_place,3_pdn,4_1_global_place))
 $(eval $(call stage,scan_stitch,4_1_global_place,4_2_scan_stitch))
 $(eval $(call stage,repair_design,4_2_scan_stitch,4_3_repair_design))
-$(eval $(call stage,detail_place,4_3_repair_design,4_4_detail_place))
+$(eval $(call stage,repair_timing,4_3_repair_design,4_4_repair_timing))
+$(eval $(call stage,detail_place,4_4_repair_timing,4_5_detail_place))
 
 floorplan: $(BUILD)/2_1_floorplan.odb
-place: $(BUILD)/4_4_detail_place.odb
+place: $(BUILD)/4_5_detail_place.odb
 
 CHECK = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
-# CI: synthesis through placement and stitching, then the flow's own checks
+# CI: synthesis through global placement and stitching, then the flow's own
+# checks in both modes
 ci-flow: $(BUILD)/4_2_scan_stitch.odb
-	set -o pipefail; ODB=$(BUILD)/4_2_scan_stitch.odb $(CHECK) $(PROJECT_DIR)/scripts/check_flow.tcl 2>&1 | tee $(BUILD)/logs/ci_check_flow.log
-	set -o pipefail; ODB=$(BUILD)/4_2_scan_stitch.odb $(CHECK) $(PROJECT_DIR)/scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/ci_check_floorplan.log
+	set -o pipefail; for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode ODB=$< $(CHECK) $(PROJECT_DIR)/scripts/check_flow.tcl 2>&1 \
+	    | tee $(BUILD)/logs/ci_check_flow_$$mode.log || exit 1; \
+	done
+	set -o pipefail; ODB=$< $(CHECK) $(PROJECT_DIR)/scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/ci_check_floorplan.log
 
-checks: $(BUILD)/4_4_detail_place.odb
+checks: $(BUILD)/4_5_detail_place.odb
 	set -o pipefail; ODB=$< $(CHECK) $(PROJECT_DIR)/scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 	set -o pipefail; ODB=$< $(CHECK) $(PROJECT_DIR)/scripts/vt_share.tcl 2>&1 | tee $(BUILD)/logs/vt_share.log
 	set -o pipefail; ODB=$< $(CHECK) $(PROJECT_DIR)/scripts/cell_count.tcl 2>&1 | tee $(BUILD)/logs/cell_count.log

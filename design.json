@@ -63,6 +63,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
+      "+test=random +seed=4",
       "+test=resets +seed=1",
       "+test=resets +seed=2"
     ]

@@ -34,18 +34,24 @@ proc load_stage {input} {
   set_dont_use [get_lib_cells $::env(DONT_USE)]
 }
 
+# Cells added by a stage join the supplies before the database is saved
 proc save_stage {output} {
   global build
+  global_connect
   write_db $build/$output.odb
 }
 
 proc report_stage {name} {
   global build
   set report $build/reports/$name.rpt
-  report_worst_slack -max -digits 1 > $report
-  report_tns -digits 1 >> $report
-  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  set summary [format "%s: worst slack %.1f ps, tns %.1f ps, %d failing endpoints" $name \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::endpoint_violation_count max]]
+  set channel [open $report w]
+  puts $channel $summary
+  close $channel
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 1 >> $report
   report_design_area >> $report
-  puts "[string map {\n { }} [exec cat $report | head -3]]"
+  puts $summary
 }

@@ -180,7 +180,7 @@ for {set bit 0} {$bit < 144} {incr bit} {
   }
 }
 set half [expr {[llength $header] / 2}]
-set west_pins [concat [lreverse [lrange $cover 8 15]] \
+set west_pins [concat [lrange $cover 8 15] \
   [lrange $header 0 [expr {$half - 1}]] rast_valid rast_ready \
   [lrange $header $half end] [lreverse [lrange $cover 0 7]]]
 spread_pins $west_pins M4 west $margin $core_top

@@ -73,42 +73,52 @@ set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Scan
-# Chain 15 holds the pclk flops, chains 0 to 14 the clk flops.
+# Chain 15 holds the pclk flops, chains 0 to 14 the clk flops. In func the
+# scan ports carry no data and get a zero delay, which keeps their paths
+# timed within one cycle without an exception.
+if {$mode eq "shift"} {
+  set scan_delay 3000
+} else {
+  set scan_delay 0
+}
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core -max $scan_delay $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max $scan_delay $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$apb -max $scan_delay [get_ports {scan_in[15]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb -max $scan_delay [get_ports {scan_out[15]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
 if {$mode eq "shift"} {
-  set_input_delay {*}$core -max 3000 $core_scan_in
-  set_input_delay {*}$core -min 0 $core_scan_in
-  set_output_delay {*}$core -max 3000 $core_scan_out
-  set_output_delay {*}$core -min 0 $core_scan_out
-  set_input_delay {*}$apb -max 3000 [get_ports {scan_in[15]}]
-  set_input_delay {*}$apb -min 0 [get_ports {scan_in[15]}]
-  set_output_delay {*}$apb -max 3000 [get_ports {scan_out[15]}]
-  set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
-  set_input_delay {*}$core -max 3000 [get_ports scan_en]
+  set_input_delay {*}$core -max $scan_delay [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]
-  set_input_delay {*}$apb -max 3000 [get_ports scan_en] -add_delay
+  set_input_delay {*}$apb -max $scan_delay [get_ports scan_en] -add_delay
   set_input_delay {*}$apb -min 0 [get_ports scan_en] -add_delay
-} else {
-  # The chains carry no functional data. With scan_en held at 0 the scan
-  # inputs reach no enabled check, and a scan output only repeats a flop
-  # that its own functional paths already time.
-  set_false_path -to [get_ports {scan_out[*]}]
 }
 
 # Clock crossing
-# clk and pclk are asynchronous and meet only through the two-flop
-# synchronizers and the request data held stable behind them. The crossing
-# keeps a bound of one core period on its wire and logic, and has no hold
-# relation.
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# The request level, the address and the write data cross from pclk to clk
+# through two-flop synchronizers and held registers, so they keep a bound of
+# one core period on their wire and logic.
 set_max_delay 952 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# The acknowledge level, the read data and the core's reset state cross from
+# clk to pclk the same way, under the same bound.
+set_max_delay 952 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# pclk and clk are asynchronous, so the pclk to clk paths have no hold relation.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# Likewise the clk to pclk paths have no hold relation.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Reset inputs
-# Both resets are asynchronous to their clocks and are sampled by two-flop
-# synchronizers, so they keep only a bound of one core period to the first
-# stage and have no hold relation.
-set_max_delay 952 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$apb 0 [get_ports presetn]
+# rst_n is asynchronous and sampled by its own two-flop synchronizer, so it
+# keeps a bound of one core period to the first stage.
+set_max_delay 952 -ignore_clock_latency -from [get_ports rst_n]
+# presetn is asynchronous and sampled by its own two-flop synchronizer, so it
+# keeps a bound of one core period to the first stage.
+set_max_delay 952 -ignore_clock_latency -from [get_ports presetn]
+# An asynchronous reset pin has no hold relation to the clock that samples it.
 set_false_path -hold -from [get_ports {rst_n presetn}]

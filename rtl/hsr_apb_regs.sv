@@ -65,8 +65,9 @@ module hsr_apb_regs #(
   logic [31:0] read_hold;
   logic        read_hold_clk;
 
-  // Address decode
-  assign setup = apb_psel && !apb_penable && (state == IDLE);
+  // Address decode. An access is also taken up when its setup phase fell
+  // in the last cycle of an APB reset, so it starts on psel alone.
+  assign setup = apb_psel && (state == IDLE);
   assign is_core = (apb_paddr[11:2] >= hsr_pkg::REG_STATUS[11:2]) && (apb_paddr[11:2] <= hsr_pkg::REG_SCRATCH[11:2]);
 
   hsr_clock_gate u_held_gate (
@@ -122,7 +123,9 @@ module hsr_apb_regs #(
           end
         end
         default: begin
-          state <= IDLE;
+          if (apb_psel && apb_penable) begin
+            state <= IDLE;
+          end
         end
       endcase
     end

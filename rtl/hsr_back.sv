@@ -68,12 +68,13 @@ module hsr_back #(
   logic [15:0][9:0]  old_tag;
   logic [1:0][175:0] slot_word;
   logic [1:0][63:0]  block_valid;
+  logic              flush_active;
+  logic              flush_slot;
   logic              flush_read_valid;
-  logic              flush_read_slot;
   logic [5:0]        flush_read_index;
   logic              clear_valid;
   logic              clear_slot;
-  logic [5:0]        clear_index;
+  logic [63:0]       clear_mask;
   logic              store_busy;
   logic              flush_busy;
   logic              slot_done;
@@ -107,6 +108,7 @@ module hsr_back #(
   logic [1:0]        release_pending;
   logic              release_busy;
   logic              released;
+  logic              release_counted;
 
   // Slots
   logic [1:0][6:0]   slot_tile;
@@ -142,13 +144,14 @@ module hsr_back #(
     .ev_tagwrite      (ev_tagwrite),
     .old_valid        (old_valid),
     .old_tag          (old_tag),
+    .flush_active     (flush_active),
+    .flush_slot       (flush_slot),
     .flush_read_valid (flush_read_valid),
-    .flush_read_slot  (flush_read_slot),
     .flush_read_index (flush_read_index),
     .slot_word        (slot_word),
     .clear_valid      (clear_valid),
     .clear_slot       (clear_slot),
-    .clear_index      (clear_index),
+    .clear_mask       (clear_mask),
     .block_valid      (block_valid),
     .busy             (store_busy)
   );
@@ -250,12 +253,13 @@ module hsr_back #(
     .slot_tile       (slot_tile),
     .block_valid     (block_valid),
     .slot_word       (slot_word),
+    .owner_valid     (flush_active),
+    .owner_slot      (flush_slot),
     .read_valid      (flush_read_valid),
-    .read_slot       (flush_read_slot),
     .read_index      (flush_read_index),
     .clear_valid     (clear_valid),
     .clear_slot      (clear_slot),
-    .clear_index     (clear_index),
+    .clear_mask      (clear_mask),
     .shd_valid       (shd_valid),
     .shd_ready       (shd_ready),
     .shd_data        (shd_data),
@@ -265,12 +269,22 @@ module hsr_back #(
   );
 
   // Tile number of each slot, for its shading and release records
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 2; slot++) begin
-      if (ev_valid && (ev_type == hsr_pkg::REC_TILE) && !ev_end && (ev_slot == slot[0])) begin
-        slot_tile[slot] <= ev_tile[6:0];
-      end
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot_tile
+    logic       tile_clk;
+    logic [6:0] tile_q;
+
+    hsr_clock_gate u_tile_gate (
+      .clk         (clk),
+      .enable      (ev_valid && (ev_type == hsr_pkg::REC_TILE) && !ev_end && (ev_slot == slot)),
+      .test_enable (scan_en),
+      .gated_clk   (tile_clk)
+    );
+
+    always_ff @(posedge tile_clk) begin
+      tile_q <= ev_tile[6:0];
     end
+
+    assign slot_tile[slot] = tile_q;
   end
 
   // Slot claim and free
@@ -306,7 +320,16 @@ module hsr_back #(
     end
   end
 
-  // Registers
+  // Registers. The release pulse is registered first, since it comes
+  // straight from rel_ready.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_counted <= 1'b0;
+    end else begin
+      release_counted <= released;
+    end
+  end
+
   assign idle = !front_busy && !ev_valid && !store_busy && !group_busy && !queue_busy
              && !(|bank_pending) && !release_busy && !flush_busy;
 
@@ -343,7 +366,7 @@ module hsr_back #(
     .rdata          (core_rdata),
     .tile_closed    (tile_close),
     .block_accepted (stat_block),
-    .released       (released),
+    .released       (release_counted),
     .drop           (stat_drop),
     .drop_code      (stat_drop_code),
     .drop_type      (stat_drop_type),

@@ -36,20 +36,28 @@ module hsr_decrement_queue #(
   localparam int DEPTH = 16;
   // Records that may still arrive once the stall is seen: EVENT_DELAY + 2
   // accepted afterwards and EVENT_DELAY + 2 accepted but not yet pushed.
+  // The stall is decided from the level before this cycle's push and pop,
+  // which can have grown by one, so it is raised one entry early.
   localparam int IN_FLIGHT = 2 * EVENT_DELAY + 4;
   localparam int STALL_LEVEL = DEPTH - IN_FLIGHT;
   localparam int WIDTH = 1 + 16 + 160 + 80 + 1 + 10 + 11;
 
   logic [WIDTH-1:0]             push_entry;
-  logic [DEPTH-1:0][WIDTH-1:0]  entry;
-  logic [DEPTH-1:0]             entry_valid;
+  logic [DEPTH-2:0][WIDTH-1:0]  entry;
+  logic [DEPTH-2:0]             entry_valid;
   logic [3:0]                   write_pointer;
   logic [3:0]                   read_pointer;
   logic [4:0]                   level;
   logic [4:0]                   level_next;
+  logic                         stored;
+  logic                         store_push;
+  logic                         store_pop;
 
   logic [WIDTH-1:0]             head;
   logic                         head_valid;
+  logic                         head_free;
+  logic                         head_load;
+  logic                         head_clk;
   logic                         head_slot;
   logic [15:0]                  head_first;
   logic [15:0][9:0]             head_tag;
@@ -61,19 +69,38 @@ module hsr_decrement_queue #(
   logic [3:0][16:0]             done;
   logic [3:0][16:0]             work;
   logic [3:0][16:0]             pick;
+  logic [3:0][16:0]             below;
   logic [3:0]                   work_left;
   logic                         pop;
 
-  // Storage
+  // The head entry has a register of its own, so the banks work from flops
+  // and the storage read mux is not in the pop loop. The other DEPTH - 1
+  // entries form a FIFO behind it.
   assign push_entry = {push_slot, push_first, push_tag, push_count, push_close, push_close_tag, push_close_count};
+  assign stored = |entry_valid;
+  assign head_free = !head_valid || pop;
+  assign head_load = head_free && (stored || push_valid);
+  assign store_pop = head_free && stored;
+  assign store_push = push_valid && !(head_free && !stored);
 
-  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+  hsr_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= stored ? entry[read_pointer] : push_entry;
+  end
+
+  for (genvar index = 0; index < DEPTH - 1; index++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] entry_q;
 
     hsr_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push_valid && (write_pointer == 4'(index))),
+      .enable      (store_push && (write_pointer == 4'(index))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -87,27 +114,31 @@ module hsr_decrement_queue #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      head_valid <= 1'b0;
       entry_valid <= '0;
       write_pointer <= 4'd0;
       read_pointer <= 4'd0;
       level <= 5'd0;
       queue_stall <= 1'b0;
     end else begin
-      for (int index = 0; index < DEPTH; index++) begin
-        if (push_valid && (write_pointer == 4'(index))) begin
+      if (head_free) begin
+        head_valid <= stored || push_valid;
+      end
+      for (int index = 0; index < DEPTH - 1; index++) begin
+        if (store_push && (write_pointer == 4'(index))) begin
           entry_valid[index] <= 1'b1;
-        end else if (pop && (read_pointer == 4'(index))) begin
+        end else if (store_pop && (read_pointer == 4'(index))) begin
           entry_valid[index] <= 1'b0;
         end
       end
-      if (push_valid) begin
-        write_pointer <= write_pointer + 4'd1;
+      if (store_push) begin
+        write_pointer <= (write_pointer == 4'(DEPTH - 2)) ? 4'd0 : write_pointer + 4'd1;
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 4'd1;
+      if (store_pop) begin
+        read_pointer <= (read_pointer == 4'(DEPTH - 2)) ? 4'd0 : read_pointer + 4'd1;
       end
       level <= level_next;
-      queue_stall <= (level_next >= STALL_LEVEL[4:0]);
+      queue_stall <= (level >= STALL_LEVEL[4:0] - 5'd1);
     end
   end
 
@@ -121,8 +152,6 @@ module hsr_decrement_queue #(
   end
 
   // Head entry
-  assign head = entry[read_pointer];
-  assign head_valid = entry_valid[read_pointer];
   assign {head_slot, head_first, head_tag, head_count, head_close, head_close_tag, head_close_count} = head;
 
   // Work of each bank in the head entry, close write last
@@ -135,9 +164,19 @@ module hsr_decrement_queue #(
     end
   end
 
+  // Lowest work bit by a prefix OR, in log depth
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      pick[bank] = work[bank] & ~(work[bank] - 17'd1);
+      below[bank] = work[bank] << 1;
+      for (int shift = 1; shift < 17; shift = shift * 2) begin
+        below[bank] = below[bank] | (below[bank] << shift);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      pick[bank] = work[bank] & ~below[bank];
       work_left[bank] = |(work[bank] & ~pick[bank]);
     end
   end
@@ -175,13 +214,13 @@ module hsr_decrement_queue #(
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
-      slot_pending[slot] = 1'b0;
-      for (int index = 0; index < DEPTH; index++) begin
+      slot_pending[slot] = head_valid && (head_slot == slot[0]);
+      for (int index = 0; index < DEPTH - 1; index++) begin
         slot_pending[slot] = slot_pending[slot] || (entry_valid[index] && (entry[index][WIDTH-1] == slot[0]));
       end
     end
   end
 
-  assign busy = |entry_valid;
+  assign busy = head_valid;
 
 endmodule

@@ -1,7 +1,7 @@
 // Flush of a closed tile slot to the shading port. A find-next-set over the
 // slot's block valid vector reads only written blocks, one a cycle, and
 // clears each bit as it goes, so the vector is empty when the flush ends.
-// Read words pass a two-entry block buffer, whose head sends one record per
+// Read words pass a three-entry block buffer, whose head sends one record per
 // distinct tag and leaves when no pixel is left. A tile with no written
 // block sends one empty record. Tiles are flushed in the order they close.
 module hsr_flush (
@@ -16,12 +16,13 @@ module hsr_flush (
   // tag store
   input  logic [1:0][63:0]  block_valid,
   input  logic [1:0][175:0] slot_word,
+  output logic              owner_valid,
+  output logic              owner_slot,
   output logic              read_valid,
-  output logic              read_slot,
   output logic [5:0]        read_index,
   output logic              clear_valid,
   output logic              clear_slot,
-  output logic [5:0]        clear_index,
+  output logic [63:0]       clear_mask,
 
   // shading port
   output logic              shd_valid,
@@ -34,15 +35,23 @@ module hsr_flush (
   output logic              busy
 );
 
-  function automatic logic [6:0] lowest_set(input logic [63:0] bits);
-    logic [6:0] found;
-    found = 7'd0;
-    for (int index = 63; index >= 0; index--) begin
-      if (bits[index]) begin
-        found = {1'b1, index[5:0]};
-      end
+  // Priority logic in log depth, as in the release unit
+  function automatic logic [63:0] lowest_one(input logic [63:0] bits);
+    logic [63:0] below;
+    below = bits << 1;
+    for (int shift = 1; shift < 64; shift = shift * 2) begin
+      below = below | (below << shift);
     end
-    return found;
+    return bits & ~below;
+  endfunction
+
+  function automatic logic [5:0] encode(input logic [63:0] one_hot);
+    logic [5:0] index;
+    index = 6'd0;
+    for (int position = 0; position < 64; position++) begin
+      index = index | ({6{one_hot[position]}} & position[5:0]);
+    end
+    return index;
   endfunction
 
   // Flush state
@@ -54,9 +63,10 @@ module hsr_flush (
 
   // Next block to read
   logic        next_valid;
+  logic [63:0] next_one_hot;
   logic [5:0]  next_index;
-  logic [6:0]  lowest_all;
-  logic [6:0]  lowest_after;
+  logic [63:0] lowest_all;
+  logic [63:0] lowest_after;
   logic        issue;
 
   // Read in flight, data on the macro outputs this cycle
@@ -69,20 +79,25 @@ module hsr_flush (
   logic             block_valid_q;
   logic [15:0]      block_left;
   logic [15:0][9:0] block_tag;
+  logic [15:0][9:0] load_tag;
+  logic [15:0][15:0] block_same;
   logic [5:0]       block_index;
-  logic             spare_valid;
-  logic [15:0]      spare_pixels;
-  logic [15:0][9:0] spare_tag;
-  logic [5:0]       spare_index;
+  logic [1:0]             spare_valid;
+  logic [1:0][15:0]       spare_pixels;
+  logic [1:0][15:0][9:0]  spare_tag;
+  logic [1:0][5:0]        spare_index;
+  logic                   spare_push;
+  logic                   spare_pop;
+  logic [2:0]             held;
   logic             block_free;
   logic             block_load;
-  logic             spare_load;
+  logic [1:0]       spare_load;
   logic             block_clk;
-  logic             spare_clk;
+  logic [1:0]       spare_clk;
   logic             left_clk;
 
   // Record of the head block
-  logic [3:0]  pixel;
+  logic [15:0] pixel;
   logic [9:0]  record_tag;
   logic [15:0] record_mask;
   logic        emit_ready;
@@ -138,41 +153,40 @@ module hsr_flush (
     end
   end
 
-  // Find-next-set. Both candidates are found from the vector before this
-  // cycle's clear, and the late issue only picks one of them.
+  // Find-next-set, kept one-hot. Both candidates are found from the vector
+  // before this cycle's clear, and the issue only picks one of them.
   assign vector = block_valid[slot];
-  assign lowest_all = lowest_set(vector);
-  assign lowest_after = lowest_set(vector & ~(64'd1 << next_index));
+  assign lowest_all = lowest_one(vector);
+  assign lowest_after = lowest_one(vector & ~next_one_hot);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       next_valid <= 1'b0;
-      next_index <= 6'd0;
+      next_one_hot <= 64'd0;
     end else if (issue) begin
-      next_valid <= lowest_after[6];
-      next_index <= lowest_after[5:0];
+      next_valid <= |lowest_after;
+      next_one_hot <= lowest_after;
     end else begin
-      next_valid <= lowest_all[6];
-      next_index <= lowest_all[5:0];
+      next_valid <= |lowest_all;
+      next_one_hot <= lowest_all;
     end
   end
 
-  // A read is issued when its word will find room in the block buffer
-  always_comb begin
-    issue = active && !starting && next_valid;
-    case ({block_valid_q, spare_valid, fetch_valid})
-      3'b000, 3'b001, 3'b010, 3'b100: issue = issue;
-      3'b011, 3'b101, 3'b110: issue = issue && block_done;
-      default: issue = 1'b0;
-    endcase
-  end
+  assign next_index = encode(next_one_hot);
 
+  // A read is issued when its word will find room in the block buffer even
+  // if the head block does not leave. The buffer holds three blocks, so one
+  // read a cycle keeps up with blocks of a single tag.
+  assign held = {2'd0, block_valid_q} + {2'd0, spare_valid[0]} + {2'd0, spare_valid[1]} + {2'd0, fetch_valid};
+  assign issue = active && !starting && next_valid && (held <= 3'd2);
+
+  assign owner_valid = active;
+  assign owner_slot = slot;
   assign read_valid = issue;
-  assign read_slot = slot;
   assign read_index = next_index;
   assign clear_valid = issue;
   assign clear_slot = slot;
-  assign clear_index = next_index;
+  assign clear_mask = next_one_hot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -197,29 +211,33 @@ module hsr_flush (
   end
 
   // Head block record: the lowest pixel left and all pixels with its tag
+  assign pixel = 16'(lowest_one({48'd0, block_left}));
+
   always_comb begin
-    pixel = 4'd0;
-    for (int index = 15; index >= 0; index--) begin
-      if (block_left[index]) begin
-        pixel = index[3:0];
-      end
+    record_tag = 10'd0;
+    for (int index = 0; index < 16; index++) begin
+      record_tag = record_tag | ({10{pixel[index]}} & block_tag[index]);
     end
   end
 
-  assign record_tag = block_tag[pixel];
-
+  // Tag equality of the head block's pixels is compared when the block is
+  // loaded, which keeps the compare out of the per-record loop.
   always_comb begin
     for (int index = 0; index < 16; index++) begin
-      record_mask[index] = block_left[index] && (block_tag[index] == record_tag);
+      record_mask[index] = 1'b0;
+      for (int first = 0; first < 16; first++) begin
+        record_mask[index] = record_mask[index] || (pixel[first] && block_same[first][index]);
+      end
+      record_mask[index] = record_mask[index] && block_left[index];
     end
   end
 
   assign emit_ready = !tail_valid;
   assign emit = block_valid_q && emit_ready;
   assign block_done = emit && ((block_left & ~record_mask) == 16'd0);
-  assign more = spare_valid || fetch_valid || next_valid;
+  assign more = (|spare_valid) || fetch_valid || next_valid;
   assign last = block_done && !more;
-  assign empty_tile = active && !starting && !next_valid && !fetch_valid && !block_valid_q && !spare_valid && emit_ready;
+  assign empty_tile = active && !starting && !next_valid && !fetch_valid && !block_valid_q && !(|spare_valid) && emit_ready;
   assign finish = last || empty_tile;
   assign push = emit || empty_tile;
 
@@ -231,24 +249,47 @@ module hsr_flush (
     end
   end
 
-  // Block buffer
+  // Block buffer: the head block and two spares. Every fetched word is
+  // written to the spare at the write pointer, so the spares' enables do not
+  // wait for the head's late done, and a word that goes straight to the head
+  // just leaves the pointer where it is.
+  logic       direct;
+  logic       spare_write;
+  logic       spare_read;
+  logic [1:0] spare_count;
+
   assign block_free = !block_valid_q || block_done;
-  assign block_load = block_free && (spare_valid || fetch_valid);
-  assign spare_load = fetch_valid && (block_free ? spare_valid : 1'b1);
+  assign direct = block_free && (spare_count == 2'd0);
+  assign block_load = block_free && ((spare_count != 2'd0) || fetch_valid);
+  assign spare_pop = block_free && (spare_count != 2'd0);
+  assign spare_push = fetch_valid && !direct;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       block_valid_q <= 1'b0;
-      spare_valid <= 1'b0;
+      spare_count <= 2'd0;
+      spare_write <= 1'b0;
+      spare_read <= 1'b0;
     end else begin
       if (block_free) begin
-        block_valid_q <= spare_valid || fetch_valid;
-        spare_valid <= spare_valid && fetch_valid;
-      end else if (fetch_valid) begin
-        spare_valid <= 1'b1;
+        block_valid_q <= (spare_count != 2'd0) || fetch_valid;
+      end
+      if (spare_push && !spare_pop) begin
+        spare_count <= spare_count + 2'd1;
+      end else if (spare_pop && !spare_push) begin
+        spare_count <= spare_count - 2'd1;
+      end
+      if (spare_push) begin
+        spare_write <= !spare_write;
+      end
+      if (spare_pop) begin
+        spare_read <= !spare_read;
       end
     end
   end
+
+  assign spare_valid[0] = (spare_count != 2'd0);
+  assign spare_valid[1] = (spare_count == 2'd2);
 
   hsr_clock_gate u_block_gate (
     .clk         (clk),
@@ -264,34 +305,55 @@ module hsr_flush (
     .gated_clk   (left_clk)
   );
 
-  hsr_clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (spare_load),
-    .test_enable (scan_en),
-    .gated_clk   (spare_clk)
-  );
+  always_comb begin
+    for (int index = 0; index < 16; index++) begin
+      load_tag[index] = spare_valid[0] ? spare_tag[spare_read][index] : fetch_word[11 * index +: 10];
+    end
+  end
 
   always_ff @(posedge block_clk) begin
-    for (int index = 0; index < 16; index++) begin
-      block_tag[index] <= spare_valid ? spare_tag[index] : fetch_word[11 * index +: 10];
+    block_tag <= load_tag;
+    block_index <= spare_valid[0] ? spare_index[spare_read] : fetch_index;
+    for (int row = 0; row < 16; row++) begin
+      for (int column = 0; column < 16; column++) begin
+        block_same[row][column] <= (load_tag[row] == load_tag[column]);
+      end
     end
-    block_index <= spare_valid ? spare_index : fetch_index;
   end
 
   always_ff @(posedge left_clk) begin
     if (block_load) begin
-      block_left <= spare_valid ? spare_pixels : fetch_pixels;
+      block_left <= spare_valid[0] ? spare_pixels[spare_read] : fetch_pixels;
     end else begin
       block_left <= block_left & ~record_mask;
     end
   end
 
-  always_ff @(posedge spare_clk) begin
-    for (int index = 0; index < 16; index++) begin
-      spare_tag[index] <= fetch_word[11 * index +: 10];
+  for (genvar spare = 0; spare < 2; spare++) begin : g_spare
+    logic [15:0][9:0] tag_q;
+    logic [15:0]      pixels_q;
+    logic [5:0]       index_q;
+
+    hsr_clock_gate u_spare_gate (
+      .clk         (clk),
+      .enable      (spare_load[spare]),
+      .test_enable (scan_en),
+      .gated_clk   (spare_clk[spare])
+    );
+
+    assign spare_load[spare] = fetch_valid && (spare_write == spare[0]);
+
+    always_ff @(posedge spare_clk[spare]) begin
+      for (int index = 0; index < 16; index++) begin
+        tag_q[index] <= fetch_word[11 * index +: 10];
+      end
+      pixels_q <= fetch_pixels;
+      index_q <= fetch_index;
     end
-    spare_pixels <= fetch_pixels;
-    spare_index <= fetch_index;
+
+    assign spare_tag[spare] = tag_q;
+    assign spare_pixels[spare] = pixels_q;
+    assign spare_index[spare] = index_q;
   end
 
   // Output buffer, as in the release port

@@ -191,12 +191,17 @@ module hsr_input_queue
     end
   end
 
+  // closed for one cycle after reset
+  logic reset_done;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      reset_done <= 1'b0;
       rast_ready <= 1'b0;
       record_valid <= 1'b0;
     end else begin
-      rast_ready <= ready_next;
+      reset_done <= 1'b1;
+      rast_ready <= ready_next & reset_done;
       record_valid <= accept | hold;
     end
   end

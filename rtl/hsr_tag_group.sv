@@ -171,16 +171,29 @@ module hsr_tag_group (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic header_clk;
+
+  hsr_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (is_header || is_tile),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
     if (is_header) begin
       prim_tag <= group_tag;
       prim_slot <= group_slot;
+    end else begin
+      tile_slot <= group_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (is_header) begin
       prim_count <= 11'd0;
     end else if (is_block) begin
       prim_count <= prim_sum;
-    end
-    if (is_tile) begin
-      tile_slot <= group_slot;
     end
   end
 

@@ -31,13 +31,14 @@ module hsr_tag_store #(
   output logic [15:0][9:0]  old_tag,
 
   // flush side
+  input  logic              flush_active,
+  input  logic              flush_slot,
   input  logic              flush_read_valid,
-  input  logic              flush_read_slot,
   input  logic [5:0]        flush_read_index,
   output logic [1:0][175:0] slot_word,
   input  logic              clear_valid,
   input  logic              clear_slot,
-  input  logic [5:0]        clear_index,
+  input  logic [63:0]       clear_mask,
   output logic [1:0][63:0]  block_valid,
 
   output logic              busy
@@ -86,18 +87,19 @@ module hsr_tag_store #(
     end
   end
 
-  // Macros, the flush takes the read port of a closed slot
+  // Macros. The flush owns the read port of the slot it works on, and the
+  // address mux is switched by that registered state, not by the late issue.
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    logic         read_by_flush;
+    logic         flush_owns;
     logic         read_enable;
     logic [5:0]   read_address;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [191:0] read_word;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign read_by_flush = flush_read_valid && (flush_read_slot == slot);
-    assign read_enable = read_by_flush || (tag_read_valid && (tag_read_slot == slot));
-    assign read_address = read_by_flush ? flush_read_index : tag_read_index;
+    assign flush_owns = flush_active && (flush_slot == slot);
+    assign read_enable = flush_owns ? flush_read_valid : (tag_read_valid && (tag_read_slot == slot));
+    assign read_address = flush_owns ? flush_read_index : tag_read_index;
 
     for (genvar part = 0; part < 3; part++) begin : g_macro
       hsr_sram_64x64 u_macro (
@@ -120,11 +122,9 @@ module hsr_tag_store #(
     if (rst) begin
       block_valid <= '0;
     end else begin
-      if (write_valid) begin
-        block_valid[ev_slot][ev_index] <= 1'b1;
-      end
-      if (clear_valid) begin
-        block_valid[clear_slot][clear_index] <= 1'b0;
+      for (int slot = 0; slot < 2; slot++) begin
+        block_valid[slot] <= (block_valid[slot] & ~({64{clear_valid && (clear_slot == slot[0])}} & clear_mask))
+                           | ({64{write_valid && (ev_slot == slot[0])}} & (64'd1 << ev_index));
       end
     end
   end

@@ -218,8 +218,15 @@ proc reaches_port {net port} {
 }
 
 set pclk_names {}
-foreach cell [all_registers -clock pclk -edge_triggered] {
-  dict set pclk_names [get_full_name $cell] 1
+set sta_cell {}
+foreach clock {clk pclk} {
+  foreach cell [all_registers -clock $clock -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    dict set sta_cell [$inst getName] $cell
+    if {$clock eq "pclk"} {
+      dict set pclk_names [$inst getName] 1
+    }
+  }
 }
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -241,9 +248,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set count 0
   set last ""
   while {![reaches_port $net "scan_out\[$chain\]"]} {
-    set loads [lsearch -all -inline -glob [lmap iterm [loads_through_buffers $net] {
-      expr {[[$iterm getMTerm] getName] eq "SI" ? $iterm : ""}
-    }] *]
+    set loads {}
+    foreach iterm [loads_through_buffers $net] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend loads $iterm
+      }
+    }
     if {[llength $loads] != 1} {
       fail "chain $chain breaks after $count flops ([llength $loads] scan inputs on one link)"
       break
@@ -267,13 +277,16 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   lappend lengths $count
   if {$last ne ""} {
-    foreach start [all_fanin -to [get_pins -of_objects [get_cells $last] -filter "name == D"] -startpoints_only -flat] {
-      set start_name [get_full_name $start]
-      if {$start_name in {rst_n presetn}} {
-        fail "chain $chain ends on $last, which samples $start_name"
+    set data [get_pins -of_objects [dict get $sta_cell $last] -filter "name == D"]
+    foreach start [get_fanin -to $data -startpoints_only -flat] {
+      if {[get_property $start is_port]} {
+        if {[get_full_name $start] in {rst_n presetn}} {
+          fail "chain $chain ends on $last, which samples [get_full_name $start]"
+        }
+        continue
       }
-      set start_cell [get_cells -quiet -of_objects $start]
-      if {$start_cell ne "" && [dict exists $pclk_names [get_full_name $start_cell]] != [dict exists $pclk_names $last]} {
+      set source [[sta::sta_to_db_inst [get_cells -of_objects $start]] getName]
+      if {[dict exists $sta_cell $source] && [dict exists $pclk_names $source] != [dict exists $pclk_names $last]} {
         fail "chain $chain ends on $last, which samples the other clock"
       }
     }

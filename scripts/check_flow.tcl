@@ -5,12 +5,31 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 set failures {}
 
-# Every object query in the SDC must match. The queries are wrapped while
-# the constraints are read.
+# Every pattern of every object query in the SDC must match. The queries are
+# wrapped while the constraints are read, and each pattern is tried alone.
 set empty_queries {}
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$command ::checked_$command
   proc ::$command {args} [string map [list COMMAND $command] {
+    set flags {}
+    set patterns {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+      set word [lindex $args $index]
+      if {$word in {-of_objects -filter -hsc}} {
+        lappend flags $word [lindex $args [incr index]]
+      } elseif {[string match -* $word]} {
+        lappend flags $word
+      } else {
+        lappend patterns {*}$word
+      }
+    }
+    if {"-of_objects" ni $flags} {
+      foreach pattern $patterns {
+        if {[catch {::checked_COMMAND -quiet {*}$flags $pattern} found] || [llength $found] == 0} {
+          lappend ::empty_queries "COMMAND $pattern"
+        }
+      }
+    }
     set result [::checked_COMMAND {*}$args]
     if {[llength $result] == 0} {
       lappend ::empty_queries "COMMAND $args"
@@ -29,9 +48,9 @@ foreach query $empty_queries {
 
 # Unconstrained endpoints
 estimate_parasitics -placement
-set unconstrained [sta::with_output_to_variable text {
+sta::with_output_to_variable text {
   check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -generated_clocks -loops
-}]
+}
 foreach line [split $text "\n"] {
   if {[string trim $line] ne ""} {
     lappend failures "timing setup: [string trim $line]"

@@ -41,6 +41,7 @@ package hsr_model_pkg;
   // record builders
   function automatic logic [143:0] tile_start(logic [15:0] tile, logic [23:0] zclear = 24'hFFFFFF,
                                               logic [7:0] sclear = 8'h00, bit frame_end = 1'b0);
+    /*verilator no_inline_task*/
     logic [143:0] record = '0;
     record[REC_TYPE_HI:REC_TYPE_LO] = REC_TILE;
     record[TS_TILE_LO +: 16]   = tile;
@@ -55,6 +56,7 @@ package hsr_model_pkg;
   endfunction
 
   function automatic header_t default_header(logic [9:0] tag, int depth = 1000);
+    /*verilator no_inline_task*/
     header_t header;
     header.tag      = tag;
     header.a        = '0;
@@ -74,6 +76,7 @@ package hsr_model_pkg;
   endfunction
 
   function automatic logic [143:0] header_record(header_t header);
+    /*verilator no_inline_task*/
     logic [143:0] record = '0;
     record[REC_TYPE_HI:REC_TYPE_LO] = REC_HEADER;
     record[HD_TAG_LO +: 10]   = header.tag;
@@ -94,6 +97,7 @@ package hsr_model_pkg;
   endfunction
 
   function automatic logic [143:0] block_record(logic [5:0] index, logic [15:0] coverage, bit last);
+    /*verilator no_inline_task*/
     logic [143:0] record = '0;
     record[REC_TYPE_HI:REC_TYPE_LO] = REC_BLOCK;
     record[BK_BX_LO +: 3]    = index[2:0];
@@ -187,6 +191,179 @@ package hsr_model_pkg;
     function bit chance(int percent);
       return (next() % 100) < percent;
     endfunction
+  endclass
+
+  // triangle coverage per block, pixel centres tested in half-pixel units
+  class hsr_raster;
+    function logic [15:0] coverage(int index, int x0, int y0, int x1, int y1, int x2, int y2);
+      logic [15:0] result = '0;
+      longint area = longint'(x1 - x0) * longint'(y2 - y0) - longint'(y1 - y0) * longint'(x2 - x0);
+      for (int pixel = 0; pixel < 16; pixel++) begin
+        longint px = longint'(2 * (4 * (index % 8) + pixel % 4) + 1);
+        longint py = longint'(2 * (4 * (index / 8) + pixel / 4) + 1);
+        longint e0 = longint'(2 * (x1 - x0)) * (py - 2 * y0) - longint'(2 * (y1 - y0)) * (px - 2 * x0);
+        longint e1 = longint'(2 * (x2 - x1)) * (py - 2 * y1) - longint'(2 * (y2 - y1)) * (px - 2 * x1);
+        longint e2 = longint'(2 * (x0 - x2)) * (py - 2 * y2) - longint'(2 * (y0 - y2)) * (px - 2 * x2);
+        if (area > 0) result[pixel] = e0 >= 0 && e1 >= 0 && e2 >= 0;
+        else if (area < 0) result[pixel] = e0 <= 0 && e1 <= 0 && e2 <= 0;
+      end
+      return result;
+    endfunction
+
+    function int blocks(int x0, int y0, int x1, int y1, int x2, int y2);
+      int total = 0;
+      for (int index = 0; index < 64; index++)
+        if (coverage(index, x0, y0, x1, y1, x2, y2) != 0) total++;
+      return total;
+    endfunction
+  endclass
+
+  // one record for the driver, with idle cycles before it and window marks
+  typedef struct {
+    logic [143:0] record;
+    int           gap;
+    bit           window_start;
+    bit           window_end;
+  } entry_t;
+
+  // record source: the queue that the bench's driver empties, and scene builders
+  class hsr_source;
+    entry_t    queue[$];
+    hsr_random rng    = new(1);
+    hsr_raster raster = new();
+
+    function void push(logic [143:0] record, int gap = 0);
+      entry_t entry;
+      entry.record       = record;
+      entry.gap          = gap;
+      entry.window_start = 1'b0;
+      entry.window_end   = 1'b0;
+      queue.push_back(entry);
+    endfunction
+
+    // header followed by the triangle's blocks in raster order
+    function void push_triangle(header_t header, int x0, int y0, int x1, int y1, int x2, int y2);
+      int indices[$];
+      logic [15:0] coverages[$];
+      push(header_record(header));
+      for (int index = 0; index < 64; index++) begin
+        logic [15:0] mask = raster.coverage(index, x0, y0, x1, y1, x2, y2);
+        if (mask != 0) begin
+          indices.push_back(index);
+          coverages.push_back(mask);
+        end
+      end
+      foreach (indices[position])
+        push(block_record(6'(indices[position]), coverages[position], position == indices.size() - 1));
+    endfunction
+
+    function void push_full_tile(header_t header);
+      push(header_record(header));
+      for (int index = 0; index < 64; index++) push(block_record(6'(index), 16'hFFFF, index == 63));
+    endfunction
+
+    // plane through depth z0 at the origin with slopes in 1/16 unit per pixel
+    function header_t plane(header_t header, int z0, int slope_x, int slope_y);
+      header.a = 24'(slope_x);
+      header.b = 24'(slope_y);
+      header.c = 32'(z0 * 16);
+      return header;
+    endfunction
+
+    // a large triangle, retried until its block count is in range
+    function void large_triangle(output int x0, output int y0, output int x1, output int y1,
+                                 output int x2, output int y2, input int low, input int high);
+      int blocks;
+      do begin
+        x0 = rng.range(-12, 44);  y0 = rng.range(-12, 44);
+        x1 = rng.range(-12, 44);  y1 = rng.range(-12, 44);
+        x2 = rng.range(-12, 44);  y2 = rng.range(-12, 44);
+        blocks = raster.blocks(x0, y0, x1, y1, x2, y2);
+      end while (blocks < low || blocks > high);
+    endfunction
+
+    function header_t random_header(logic [9:0] tag);
+      header_t header;
+      int pick;
+      header = default_header(tag);
+      header.a = 24'(rng.chance(10) ? rng.next() : rng.range(-8192, 8192));
+      header.b = 24'(rng.chance(10) ? rng.next() : rng.range(-8192, 8192));
+      header.c = 32'(rng.chance(5) ? rng.next() : 16 * rng.range(-1000, 24'hFFFFFF + 1000));
+      pick = rng.range(0, 9);
+      header.zfunc    = pick < 5 ? FUNC_LESS : 3'(rng.range(0, 7));
+      header.zwrite   = rng.chance(85);
+      header.tagwrite = rng.chance(90);
+      if (rng.chance(30)) begin
+        header.sfunc  = 3'(rng.range(0, 7));
+        header.sref   = 8'(rng.next());
+        header.smask  = rng.chance(50) ? 8'hFF : 8'(rng.next());
+        header.swmask = rng.chance(50) ? 8'hFF : 8'(rng.next());
+        header.sfail  = 3'(rng.range(0, 7));
+        header.zfail  = 3'(rng.range(0, 7));
+        header.zpass  = 3'(rng.range(0, 7));
+      end
+      return header;
+    endfunction
+
+    function logic [15:0] random_cover();
+      int pick = rng.range(0, 19);
+      if (pick < 7) return 16'hFFFF;
+      if (pick == 7) return 16'h0000;
+      if (pick < 12) return 16'(1 << rng.range(0, 15));
+      return 16'(rng.next());
+    endfunction
+
+    function void random_tile(int tile);
+      int tag = rng.range(-1, 20);
+      int prims = rng.range(0, 14);
+      push(tile_start(16'(tile), rng.chance(70) ? 24'hFFFFFF : 24'(rng.next()), rng.chance(70) ? 8'h00 : 8'(rng.next())),
+           rng.chance(10) ? rng.range(1, 6) : 0);
+      for (int prim = 0; prim < prims; prim++) begin
+        int blocks;
+        int index;
+        tag += rng.chance(80) ? 1 : rng.range(1, 60);
+        if (tag > 1023) break;
+        if (rng.chance(40)) begin
+          int x0, y0, x1, y1, x2, y2;
+          large_triangle(x0, y0, x1, y1, x2, y2, 1, rng.chance(50) ? 12 : 64);
+          push_triangle(random_header(10'(tag)), x0, y0, x1, y1, x2, y2);
+          continue;
+        end
+        push(header_record(random_header(10'(tag))));
+        blocks = rng.range(0, 12);
+        index = rng.range(0, 63);
+        for (int block = 0; block < blocks; block++) begin
+          int pick = rng.range(0, 9);
+          if (pick < 4) index = (index + 1) % 64;
+          else if (pick < 7) index = rng.range(0, 63);
+          push(block_record(6'(index), random_cover(), block == blocks - 1 && rng.chance(85)),
+               rng.chance(5) ? rng.range(1, 4) : 0);
+        end
+        // occasional records out of order
+        if (rng.chance(4)) push('1);
+        if (rng.chance(4)) push(block_record(6'(rng.range(0, 63)), 16'hFFFF, 1'b1));
+        if (rng.chance(4)) push(header_record(random_header(10'(rng.range(0, tag)))));
+      end
+      if (rng.chance(10)) begin
+        push(frame_end());
+        if (rng.chance(50)) push(header_record(random_header(10'd0)));
+        if (rng.chance(50)) push(block_record(6'd0, 16'hFFFF, 1'b0));
+      end
+    endfunction
+
+    // a short scene whose shading and releases are checked after each reset
+    function void probe_scene(int tile);
+      header_t header;
+      push(tile_start(16'(tile)));
+      header = plane(default_header(10'd1), 5000, 0, 0);
+      push(header_record(header));
+      for (int index = 0; index < 6; index++) push(block_record(6'(index), 16'hFFFF, index == 5));
+      header = plane(default_header(10'd2), 4000, 0, 0);
+      push(header_record(header));
+      for (int index = 0; index < 6; index++) push(block_record(6'(index), 16'hFFFF, index == 5));
+      push(frame_end());
+    endfunction
+
   endclass
 
   class hsr_model;

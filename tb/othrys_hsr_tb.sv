@@ -77,26 +77,21 @@ module othrys_hsr_tb;
   string    test_name = "random";
   int       seed      = 1;
   hsr_model model     = new();
-  hsr_random rng      = new(1);
   int       lanes     = 16;
   int       errors    = 0;
   longint   cycle     = 0;
 
+  int print_limit = 20;
+
   function automatic void fail(string message);
     errors++;
-    if (errors <= 20) $display("ERROR @%0t cycle %0d: %s", $realtime, cycle, message);
-    if (errors == 20) $display("ERROR: further errors not printed");
+    if (errors <= print_limit) $display("ERROR @%0t cycle %0d: %s", $realtime, cycle, message);
+    if (errors == print_limit) $display("ERROR: further errors not printed");
   endfunction
 
   // source queue and back-pressure knobs
-  typedef struct {
-    logic [143:0] record;
-    int           gap;
-    bit           window_start;
-    bit           window_end;
-  } entry_t;
 
-  entry_t   source_queue[$];
+  hsr_source source       = new();
   entry_t   offered;
   int       gap_percent   = 0;
   int       shd_percent   = 100;
@@ -105,6 +100,7 @@ module othrys_hsr_tb;
   bit       rel_hold      = 1'b0;
   int       pending_gap   = -1;
   bit       rast_taken    = 1'b0;
+  bit       block_taken   = 1'b0;
 
   // transfer statistics
   longint   accepted_records = 0;
@@ -213,22 +209,22 @@ module othrys_hsr_tb;
       rast_valid = 1'b0;
       rast_taken = 1'b0;
     end
-    if (!rast_valid && source_queue.size() > 0) begin
+    if (!rast_valid && source.queue.size() > 0) begin
       if (pending_gap < 0) begin
-        pending_gap = source_queue[0].gap;
-        while (gap_percent > 0 && rng.chance(gap_percent) && pending_gap < 40) pending_gap++;
+        pending_gap = source.queue[0].gap;
+        while (gap_percent > 0 && source.rng.chance(gap_percent) && pending_gap < 40) pending_gap++;
       end
       if (pending_gap > 0) begin
         pending_gap--;
       end else begin
-        offered     = source_queue.pop_front();
+        offered     = source.queue.pop_front();
         rast_data   = offered.record;
         rast_valid  = 1'b1;
         pending_gap = -1;
       end
     end
-    shd_ready = !shd_hold && (shd_percent >= 100 || rng.chance(shd_percent));
-    rel_ready = !rel_hold && (rel_percent >= 100 || rng.chance(rel_percent));
+    shd_ready = !shd_hold && (shd_percent >= 100 || source.rng.chance(shd_percent));
+    rel_ready = !rel_hold && (rel_percent >= 100 || source.rng.chance(rel_percent));
 
     #(period_ns / 4.0);
     cycle++;
@@ -242,15 +238,22 @@ module othrys_hsr_tb;
       rel_stalled = 1'b0;
     end
     if (rst_n) model_reset = 1'b0;
-    if (checking && ((!rst_n && low_edges >= 3) || (rst_n && reset_seen && high_edges <= 3))) begin
-      if (rast_ready !== 1'b0) fail("rast_ready high during core reset or the cycle after");
+    if (checking && ((!rst_n && low_edges >= 3) || (rst_n && reset_seen && high_edges <= 2))) begin
+      if (rast_ready !== 1'b0) fail("rast_ready high during core reset");
       if (shd_valid !== 1'b0) fail("shd_valid high during core reset");
       if (rel_valid !== 1'b0) fail("rel_valid high during core reset");
     end
+    if (checking && rst_n && reset_seen && high_edges == 3 && rast_ready !== 1'b0)
+      fail("rast_ready high in the first cycle after core reset (third clk edge after rst_n rose)");
+
+    if (lanes == 8 && block_taken && rast_ready !== 1'b0)
+      fail("rast_ready high in the cycle after a block with 8 lanes");
+    block_taken = 1'b0;
 
     // rasterizer transfer at the coming edge
     if (rast_valid && rast_ready === 1'b1) begin
       int code;
+      block_taken = rast_data[REC_TYPE_HI:REC_TYPE_LO] == REC_BLOCK;
       if (offered.window_start && !window_open) begin
         window_open     = 1'b1;
         window_first    = cycle;
@@ -357,8 +360,9 @@ module othrys_hsr_tb;
         break;
       end
       waits++;
-      if (waits > 300) begin
+      if (waits > 60) begin
         fail($sformatf("APB access to %h never ended", address));
+        cut = 1'b1;
         break;
       end
       @(negedge pclk);
@@ -420,12 +424,12 @@ module othrys_hsr_tb;
   // wait until every record is accepted and every expected output has been seen
   task automatic drain(input string where, input int limit = 20000);
     longint start = cycle;
-    while (source_queue.size() > 0 || rast_valid || model.shade_queue.size() > 0
+    while (source.queue.size() > 0 || rast_valid || model.shade_queue.size() > 0
            || model.release_queue.size() > 0) begin
       @(negedge clk);
-      if (cycle - start > limit) begin
+      if (cycle - start > limit || cycle - last_activity > 5000) begin
         fail($sformatf("%s: no drain after %0d cycles: %0d records unsent, %0d shading and %0d releases missing",
-                       where, limit, source_queue.size() + int'(rast_valid), model.shade_queue.size(),
+                       where, cycle - start, source.queue.size() + int'(rast_valid), model.shade_queue.size(),
                        model.release_queue.size()));
         if (model.shade_queue.size() > 0)
           $display("  first missing shading record: tile %0d block %0d tag %0d mask %h",
@@ -436,7 +440,7 @@ module othrys_hsr_tb;
                    model.release_queue[0].tile, model.release_queue[0].tag);
         model.shade_queue.delete();
         model.release_queue.delete();
-        source_queue.delete();
+        source.queue.delete();
         break;
       end
     end
@@ -470,18 +474,10 @@ module othrys_hsr_tb;
   endtask
 
   // record helpers
-  task automatic push(logic [143:0] record, int gap = 0);
-    entry_t entry;
-    entry.record       = record;
-    entry.gap          = gap;
-    entry.window_start = 1'b0;
-    entry.window_end   = 1'b0;
-    source_queue.push_back(entry);
-  endtask
 
   task automatic mark_window();
-    source_queue[0].window_start = 1'b1;
-    source_queue[$].window_end   = 1'b1;
+    source.queue[0].window_start = 1'b1;
+    source.queue[$].window_end   = 1'b1;
   endtask
 
   function automatic int window_rate();
@@ -490,69 +486,10 @@ module othrys_hsr_tb;
     return int'((100 * window_blocks * (16 / lanes)) / cycles);
   endfunction
 
-  // block coverage of a triangle, pixel centres tested in half-pixel units
-  function automatic logic [15:0] triangle_cover(int index, int x0, int y0, int x1, int y1, int x2, int y2);
-    logic [15:0] coverage = '0;
-    longint area = longint'(x1 - x0) * (y2 - y0) - longint'(y1 - y0) * (x2 - x0);
-    for (int pixel = 0; pixel < 16; pixel++) begin
-      longint px = 2 * (4 * (index % 8) + pixel % 4) + 1;
-      longint py = 2 * (4 * (index / 8) + pixel / 4) + 1;
-      longint e0 = longint'(2 * (x1 - x0)) * (py - 2 * y0) - longint'(2 * (y1 - y0)) * (px - 2 * x0);
-      longint e1 = longint'(2 * (x2 - x1)) * (py - 2 * y1) - longint'(2 * (y2 - y1)) * (px - 2 * x1);
-      longint e2 = longint'(2 * (x0 - x2)) * (py - 2 * y2) - longint'(2 * (y0 - y2)) * (px - 2 * x2);
-      if (area > 0) coverage[pixel] = e0 >= 0 && e1 >= 0 && e2 >= 0;
-      else if (area < 0) coverage[pixel] = e0 <= 0 && e1 <= 0 && e2 <= 0;
-    end
-    return coverage;
-  endfunction
 
-  function automatic int triangle_blocks(int x0, int y0, int x1, int y1, int x2, int y2);
-    int total = 0;
-    for (int index = 0; index < 64; index++)
-      if (triangle_cover(index, x0, y0, x1, y1, x2, y2) != 0) total++;
-    return total;
-  endfunction
 
-  // header followed by the triangle's blocks in raster order
-  task automatic push_triangle(header_t header, int x0, int y0, int x1, int y1, int x2, int y2);
-    int indices[$];
-    logic [15:0] coverages[$];
-    push(header_record(header));
-    for (int index = 0; index < 64; index++) begin
-      logic [15:0] coverage = triangle_cover(index, x0, y0, x1, y1, x2, y2);
-      if (coverage != 0) begin
-        indices.push_back(index);
-        coverages.push_back(coverage);
-      end
-    end
-    foreach (indices[position])
-      push(block_record(6'(indices[position]), coverages[position], position == indices.size() - 1));
-  endtask
 
-  task automatic push_full_tile(header_t header);
-    push(header_record(header));
-    for (int index = 0; index < 64; index++) push(block_record(6'(index), 16'hFFFF, index == 63));
-  endtask
 
-  // plane through depth z0 at the origin with slopes in 1/16 unit per pixel
-  function automatic header_t plane(header_t header, int z0, int slope_x, int slope_y);
-    header.a = 24'(slope_x);
-    header.b = 24'(slope_y);
-    header.c = 32'(z0 * 16);
-    return header;
-  endfunction
-
-  // a large triangle, retried until its block count is in range
-  task automatic large_triangle(output int x0, output int y0, output int x1, output int y1,
-                                output int x2, output int y2, input int low, input int high);
-    int blocks;
-    do begin
-      x0 = rng.range(-12, 44);  y0 = rng.range(-12, 44);
-      x1 = rng.range(-12, 44);  y1 = rng.range(-12, 44);
-      x2 = rng.range(-12, 44);  y2 = rng.range(-12, 44);
-      blocks = triangle_blocks(x0, y0, x1, y1, x2, y2);
-    end while (blocks < low || blocks > high);
-  endtask
 
   // ---------------------------------------------------------------------
   // start-up
@@ -595,46 +532,46 @@ module othrys_hsr_tb;
   task automatic workload_tile(int tile);
     header_t header;
     int x0, y0, x1, y1, x2, y2;
-    push(tile_start(16'(tile), 24'hFFFFFF, 8'h00));
+    source.push(tile_start(16'(tile), 24'hFFFFFF, 8'h00));
 
-    header = plane(default_header(10'd0), 24'hC00000 + rng.range(0, 4096), rng.range(-256, 256), rng.range(-256, 256));
-    push_full_tile(header);
+    header = source.plane(default_header(10'd0), 24'hC00000 + source.rng.range(0, 4096), source.rng.range(-256, 256), source.rng.range(-256, 256));
+    source.push_full_tile(header);
 
-    header = plane(default_header(10'd1), 24'h700000 + rng.range(0, 65536), rng.range(-4096, 4096), rng.range(-4096, 4096));
-    large_triangle(x0, y0, x1, y1, x2, y2, 20, 40);
-    push_triangle(header, x0, y0, x1, y1, x2, y2);
+    header = source.plane(default_header(10'd1), 24'h700000 + source.rng.range(0, 65536), source.rng.range(-4096, 4096), source.rng.range(-4096, 4096));
+    source.large_triangle(x0, y0, x1, y1, x2, y2, 20, 40);
+    source.push_triangle(header, x0, y0, x1, y1, x2, y2);
 
-    header = plane(default_header(10'd2), 24'h600000 + rng.range(0, 65536), rng.range(-4096, 4096), rng.range(-4096, 4096));
+    header = source.plane(default_header(10'd2), 24'h600000 + source.rng.range(0, 65536), source.rng.range(-4096, 4096), source.rng.range(-4096, 4096));
     header.zwrite   = 1'b0;
     header.tagwrite = 1'b0;
     header.zpass    = SOP_REPLACE;
     header.sref     = 8'h01;
     header.swmask   = 8'h01;
-    large_triangle(x0, y0, x1, y1, x2, y2, 16, 32);
-    push_triangle(header, x0, y0, x1, y1, x2, y2);
+    source.large_triangle(x0, y0, x1, y1, x2, y2, 16, 32);
+    source.push_triangle(header, x0, y0, x1, y1, x2, y2);
 
-    header = plane(default_header(10'd3), 24'h500000 + rng.range(0, 65536), rng.range(-4096, 4096), rng.range(-4096, 4096));
+    header = source.plane(default_header(10'd3), 24'h500000 + source.rng.range(0, 65536), source.rng.range(-4096, 4096), source.rng.range(-4096, 4096));
     header.sfunc = FUNC_EQUAL;
     header.sref  = 8'h00;
     header.smask = 8'h01;
-    large_triangle(x0, y0, x1, y1, x2, y2, 20, 40);
-    push_triangle(header, x0, y0, x1, y1, x2, y2);
+    source.large_triangle(x0, y0, x1, y1, x2, y2, 20, 40);
+    source.push_triangle(header, x0, y0, x1, y1, x2, y2);
 
-    header = plane(default_header(10'd4), 24'h680000 + rng.range(0, 65536), rng.range(-8192, 8192), rng.range(-8192, 8192));
-    large_triangle(x0, y0, x1, y1, x2, y2, 20, 40);
-    push_triangle(header, x0, y0, x1, y1, x2, y2);
+    header = source.plane(default_header(10'd4), 24'h680000 + source.rng.range(0, 65536), source.rng.range(-8192, 8192), source.rng.range(-8192, 8192));
+    source.large_triangle(x0, y0, x1, y1, x2, y2, 20, 40);
+    source.push_triangle(header, x0, y0, x1, y1, x2, y2);
   endtask
 
   task automatic test_workload();
     int tiles = 16;
     int records;
     int blocks = 0;
-    rng = new(2024);
+    source.rng = new(2024);
     for (int tile = 0; tile < tiles; tile++) workload_tile(tile);
-    push(frame_end());
-    records = source_queue.size();
-    foreach (source_queue[position])
-      if (source_queue[position].record[REC_TYPE_HI:REC_TYPE_LO] == REC_BLOCK) blocks++;
+    source.push(frame_end());
+    records = source.queue.size();
+    foreach (source.queue[position])
+      if (source.queue[position].record[REC_TYPE_HI:REC_TYPE_LO] == REC_BLOCK) blocks++;
     mark_window();
     $display("workload: %0d tiles, %0d records, %0d blocks, %0d headers and tile-starts, overdraw %0d.%02d, best rate %0d%%",
              tiles, records, blocks, records - blocks, blocks / (64 * tiles), (100 * blocks / (64 * tiles)) % 100,
@@ -653,33 +590,33 @@ module othrys_hsr_tb;
   task automatic test_small();
     header_t header;
     int records;
-    rng = new(77);
+    source.rng = new(77);
     for (int tile = 0; tile < 4; tile++) begin
-      push(tile_start(16'(tile), 24'hFFFFFF, 8'h00));
+      source.push(tile_start(16'(tile), 24'hFFFFFF, 8'h00));
       for (int prim = 0; prim < 48; prim++) begin
-        int x0 = rng.range(0, 31);
-        int y0 = rng.range(0, 31);
-        int size = rng.range(3, 9);
-        header = plane(default_header(10'(prim)), rng.range(0, 24'hFFFFF0), rng.range(-2048, 2048), rng.range(-2048, 2048));
-        push_triangle(header, x0, y0, x0 + size, y0 + rng.range(0, size), x0 + rng.range(-size, size), y0 + size);
+        int x0 = source.rng.range(0, 31);
+        int y0 = source.rng.range(0, 31);
+        int size = source.rng.range(3, 9);
+        header = source.plane(default_header(10'(prim)), source.rng.range(0, 24'hFFFFF0), source.rng.range(-2048, 2048), source.rng.range(-2048, 2048));
+        source.push_triangle(header, x0, y0, x0 + size, y0 + source.rng.range(0, size), x0 + source.rng.range(-size, size), y0 + size);
       end
     end
     mark_window();
-    records = source_queue.size();
+    records = source.queue.size();
     drain("small primitives");
     $display("small primitives: %0d records, %0d blocks", records, window_blocks);
     $display("FIGURE small_block_rate_pct %0d", window_rate());
 
     // sparse tiles of one header and 16 blocks each
     for (int tile = 0; tile < 12; tile++) begin
-      int first = rng.range(0, 47);
-      push(tile_start(16'(100 + tile), 24'hFFFFFF, 8'h00));
-      header = plane(default_header(10'(rng.range(0, 1023))), rng.range(0, 24'hFFFFF0), 0, 0);
-      push(header_record(header));
+      int first = source.rng.range(0, 47);
+      source.push(tile_start(16'(100 + tile), 24'hFFFFFF, 8'h00));
+      header = source.plane(default_header(10'(source.rng.range(0, 1023))), source.rng.range(0, 24'hFFFFF0), 0, 0);
+      source.push(header_record(header));
       for (int block = 0; block < 16; block++)
-        push(block_record(6'(first + block), 16'(rng.next()) | 16'h0001, block == 15));
+        source.push(block_record(6'(first + block), 16'(source.rng.next()) | 16'h0001, block == 15));
     end
-    push(frame_end());
+    source.push(frame_end());
     mark_window();
     drain("sparse tiles");
     $display("FIGURE sparse_block_rate_pct %0d", window_rate());
@@ -696,30 +633,30 @@ module othrys_hsr_tb;
       for (int filler = 0; filler <= 1; filler++) begin
         int index = 9 + gap;
         // tile N leaves near depth and stencil 0x33 at the index
-        push(tile_start(16'(200 + 4 * gap + 2 * filler), 24'hFFFFFF, 8'h00));
-        header = plane(default_header(10'd3), 100, 0, 0);
+        source.push(tile_start(16'(200 + 4 * gap + 2 * filler), 24'hFFFFFF, 8'h00));
+        header = source.plane(default_header(10'd3), 100, 0, 0);
         header.zpass = SOP_REPLACE;
         header.sref  = 8'h33;
-        push(header_record(header));
-        push(block_record(6'(index - 1), 16'hFFFF, 1'b0));
-        push(block_record(6'(index), 16'hFFFF, 1'b1));
+        source.push(header_record(header));
+        source.push(block_record(6'(index - 1), 16'hFFFF, 1'b0));
+        source.push(block_record(6'(index), 16'hFFFF, 1'b1));
         // tile N+1, first block on the same index after the gap
-        push(tile_start(16'(201 + 4 * gap + 2 * filler), 24'h800000, 8'h00), filler ? 0 : gap);
-        if (filler) for (int extra = 0; extra < gap; extra++) push(header_record(default_header(10'(extra))));
-        header = plane(default_header(10'(gap + 1)), 5000, 0, 0);
-        push(header_record(header), filler ? 0 : gap);
-        push(block_record(6'(index), 16'h000F, 1'b1), filler ? 0 : gap);
+        source.push(tile_start(16'(201 + 4 * gap + 2 * filler), 24'h800000, 8'h00), filler ? 0 : gap);
+        if (filler) for (int extra = 0; extra < gap; extra++) source.push(header_record(default_header(10'(extra))));
+        header = source.plane(default_header(10'(gap + 1)), 5000, 0, 0);
+        source.push(header_record(header), filler ? 0 : gap);
+        source.push(block_record(6'(index), 16'h000F, 1'b1), filler ? 0 : gap);
         // later primitives see the clear values in the uncovered pixels
-        header = plane(default_header(10'(gap + 2)), 6000, 0, 0);
+        header = source.plane(default_header(10'(gap + 2)), 6000, 0, 0);
         header.sfunc = FUNC_EQUAL;
-        push(header_record(header));
-        push(block_record(6'(index), 16'hFFF0, 1'b1));
-        header = plane(default_header(10'(gap + 3)), 4000, 0, 0);
-        push(header_record(header));
-        push(block_record(6'(index), 16'h0003, 1'b1));
+        source.push(header_record(header));
+        source.push(block_record(6'(index), 16'hFFF0, 1'b1));
+        header = source.plane(default_header(10'(gap + 3)), 4000, 0, 0);
+        source.push(header_record(header));
+        source.push(block_record(6'(index), 16'h0003, 1'b1));
       end
     end
-    push(frame_end());
+    source.push(frame_end());
     drain("tile boundary");
   endtask
 
@@ -728,24 +665,24 @@ module othrys_hsr_tb;
     header_t header;
     shd_hold = 1'b1;
     for (int tile = 0; tile < 3; tile++) begin
-      push(tile_start(16'(300 + tile), 24'hFFFFFF, 8'h00));
+      source.push(tile_start(16'(300 + tile), 24'hFFFFFF, 8'h00));
       for (int prim = 0; prim < 3; prim++) begin
-        header = plane(default_header(10'(prim * 5)), 9000 - 1000 * prim, 16 * prim, -8 * prim);
-        push(header_record(header));
+        header = source.plane(default_header(10'(prim * 5)), 9000 - 1000 * prim, 16 * prim, -8 * prim);
+        source.push(header_record(header));
         for (int index = prim * 12; index < prim * 12 + 30; index++)
-          push(block_record(6'(index), 16'hFFFF >> prim, index == prim * 12 + 29));
+          source.push(block_record(6'(index), 16'hFFFF >> prim, index == prim * 12 + 29));
       end
     end
     wait_cycles(400);
     shd_hold = 1'b0;
-    for (int tile = 0; tile < 6; tile++) push(tile_start(16'(310 + tile)));
-    push(frame_end());
-    push(frame_end());
-    for (int tile = 0; tile < 4; tile++) push(tile_start(16'(320 + tile)));
+    for (int tile = 0; tile < 6; tile++) source.push(tile_start(16'(310 + tile)));
+    source.push(frame_end());
+    source.push(frame_end());
+    for (int tile = 0; tile < 4; tile++) source.push(tile_start(16'(320 + tile)));
     header = default_header(10'd7);
-    push(header_record(header));
-    push(block_record(6'd63, 16'h8001, 1'b1));
-    push(frame_end());
+    source.push(header_record(header));
+    source.push(block_record(6'd63, 16'h8001, 1'b1));
+    source.push(frame_end());
     drain("flush stall");
   endtask
 
@@ -754,63 +691,63 @@ module othrys_hsr_tb;
     header_t header;
     for (int distance = 1; distance <= 3; distance++) begin
       for (int keep = 0; keep <= 1; keep++) begin
-        push(tile_start(16'(400 + 2 * distance + keep)));
+        source.push(tile_start(16'(400 + 2 * distance + keep)));
         // bank 0 owners: tag 4 in blocks 0 and distance, tags 8 and 12 between
-        header = plane(default_header(10'd4), 9000, 0, 0);
-        push(header_record(header));
-        push(block_record(6'd0, keep ? 16'h0003 : 16'h0001, 1'b0));
-        push(block_record(6'(distance), 16'h0001, 1'b1));
-        header = plane(default_header(10'd8), 9000, 0, 0);
-        push(header_record(header));
-        for (int index = 1; index < distance; index++) push(block_record(6'(index), 16'h0001, 1'b0));
-        push(block_record(6'd10, 16'h0001, 1'b1));
-        header = plane(default_header(10'd12), 9000, 0, 0);
-        push(header_record(header));
-        push(block_record(6'd11, 16'h0001, 1'b1));
+        header = source.plane(default_header(10'd4), 9000, 0, 0);
+        source.push(header_record(header));
+        source.push(block_record(6'd0, keep ? 16'h0003 : 16'h0001, 1'b0));
+        source.push(block_record(6'(distance), 16'h0001, 1'b1));
+        header = source.plane(default_header(10'd8), 9000, 0, 0);
+        source.push(header_record(header));
+        for (int index = 1; index < distance; index++) source.push(block_record(6'(index), 16'h0001, 1'b0));
+        source.push(block_record(6'd10, 16'h0001, 1'b1));
+        header = source.plane(default_header(10'd12), 9000, 0, 0);
+        source.push(header_record(header));
+        source.push(block_record(6'd11, 16'h0001, 1'b1));
         // one primitive in front takes them back to back
-        header = plane(default_header(10'd16), 100, 0, 0);
-        push(header_record(header));
-        for (int index = 0; index <= distance; index++) push(block_record(6'(index), 16'h0001, 1'b0));
-        push(block_record(6'd10, 16'h0001, 1'b0));
-        push(block_record(6'd11, 16'h0001, 1'b1));
+        header = source.plane(default_header(10'd16), 100, 0, 0);
+        source.push(header_record(header));
+        for (int index = 0; index <= distance; index++) source.push(block_record(6'(index), 16'h0001, 1'b0));
+        source.push(block_record(6'd10, 16'h0001, 1'b0));
+        source.push(block_record(6'd11, 16'h0001, 1'b1));
       end
     end
     // updates to one counter from blocks of different primitives, close together
-    push(tile_start(16'd420));
+    source.push(tile_start(16'd420));
     for (int prim = 0; prim < 8; prim++) begin
-      header = plane(default_header(10'(4 * prim)), 9000 - 10 * prim, 0, 0);
-      push(header_record(header));
-      push(block_record(6'(prim), 16'hFFFF, 1'b1));
+      header = source.plane(default_header(10'(4 * prim)), 9000 - 10 * prim, 0, 0);
+      source.push(header_record(header));
+      source.push(block_record(6'(prim), 16'hFFFF, 1'b1));
     end
     for (int spacing = 1; spacing <= 4; spacing++) begin
-      header = plane(default_header(10'(40 + spacing)), 8000 - 100 * spacing, 0, 0);
-      push(header_record(header));
+      header = source.plane(default_header(10'(40 + spacing)), 8000 - 100 * spacing, 0, 0);
+      source.push(header_record(header));
       for (int repeat_count = 0; repeat_count < 4; repeat_count++)
         for (int step = 0; step < spacing; step++)
-          push(block_record(6'(step), 16'(1 << (4 * repeat_count + spacing - 1)), 1'b0));
-      push(block_record(6'd63, 16'h0001, 1'b1));
+          source.push(block_record(6'(step), 16'(1 << (4 * repeat_count + spacing - 1)), 1'b0));
+      source.push(block_record(6'd63, 16'h0001, 1'b1));
     end
-    push(frame_end());
+    source.push(frame_end());
     drain("counter distance");
   endtask
 
   // R4: 256 one-block primitives, one per bank in each block, then one in front
   task automatic case_release_burst();
     header_t header;
-    push(tile_start(16'd500));
+    source.push(tile_start(16'd500));
     for (int index = 0; index < 64; index++)
       for (int bank = 0; bank < 4; bank++) begin
-        header = plane(default_header(10'(4 * index + bank)), 9000, 0, 0);
-        push(header_record(header));
-        push(block_record(6'(index), 16'h000F << (4 * bank), 1'b1));
+        header = source.plane(default_header(10'(4 * index + bank)), 9000, 0, 0);
+        source.push(header_record(header));
+        source.push(block_record(6'(index), 16'h000F << (4 * bank), 1'b1));
       end
-    header = plane(default_header(10'd1000), 100, 0, 0);
-    push(header_record(header));
-    for (int index = 0; index < 64; index++) push(block_record(6'(index), 16'hFFFF, index == 63));
+    header = source.plane(default_header(10'd1000), 100, 0, 0);
+    source.push(header_record(header));
+    for (int index = 0; index < 64; index++) source.push(block_record(6'(index), 16'hFFFF, index == 63));
     // window over the front primitive only
-    source_queue[source_queue.size() - 65].window_start = 1'b1;
-    source_queue[$].window_end = 1'b1;
-    push(frame_end());
+    source.queue[source.queue.size() - 65].window_start = 1'b1;
+    source.queue[$].window_end = 1'b1;
+    source.push(frame_end());
     drain("release burst");
     $display("FIGURE burst_block_rate_pct %0d", window_rate());
   endtask
@@ -818,33 +755,33 @@ module othrys_hsr_tb;
   // R15: a tag slot reused while its tile still has pending releases
   task automatic case_slot_reuse();
     header_t header;
-    push(tile_start(16'd600));
+    source.push(tile_start(16'd600));
     for (int tag = 0; tag < 1023; tag++) begin
-      header = plane(default_header(10'(tag)), 9000, 0, 0);
-      push(header_record(header));
-      push(block_record(6'(tag / 16), 16'(1 << (tag % 16)), 1'b1));
+      header = source.plane(default_header(10'(tag)), 9000, 0, 0);
+      source.push(header_record(header));
+      source.push(block_record(6'(tag / 16), 16'(1 << (tag % 16)), 1'b1));
     end
-    header = plane(default_header(10'd1023), 100, 0, 0);
-    push_full_tile(header);
-    push(tile_start(16'd601));
-    push_full_tile(plane(default_header(10'd0), 500, 0, 0));
-    push(tile_start(16'd602));
-    push_full_tile(plane(default_header(10'd9), 500, 0, 0));
-    push(frame_end());
+    header = source.plane(default_header(10'd1023), 100, 0, 0);
+    source.push_full_tile(header);
+    source.push(tile_start(16'd601));
+    source.push_full_tile(source.plane(default_header(10'd0), 500, 0, 0));
+    source.push(tile_start(16'd602));
+    source.push_full_tile(source.plane(default_header(10'd9), 500, 0, 0));
+    source.push(frame_end());
     drain("slot reuse");
 
     // ordinary tiles with the release port nearly stalled
     rel_percent = 3;
     for (int tile = 0; tile < 6; tile++) begin
-      push(tile_start(16'(610 + tile)));
+      source.push(tile_start(16'(610 + tile)));
       for (int prim = 0; prim < 12; prim++) begin
-        header = plane(default_header(10'(prim)), 9000 - 500 * prim, 0, 0);
-        push(header_record(header));
-        push(block_record(6'(tile), 16'hFFFF, 1'b0));
-        push(block_record(6'(tile + 1), 16'hFFFF, 1'b1));
+        header = source.plane(default_header(10'(prim)), 9000 - 500 * prim, 0, 0);
+        source.push(header_record(header));
+        source.push(block_record(6'(tile), 16'hFFFF, 1'b0));
+        source.push(block_record(6'(tile + 1), 16'hFFFF, 1'b1));
       end
     end
-    push(frame_end());
+    source.push(frame_end());
     drain("slot reuse, release stalled", 40000);
     rel_percent = 100;
   endtask
@@ -853,18 +790,18 @@ module othrys_hsr_tb;
   task automatic case_repeated_pixel();
     header_t header;
     for (int spacing = 1; spacing <= 4; spacing++) begin
-      push(tile_start(16'(700 + spacing)));
-      header = plane(default_header(10'd5), 9000, 0, 0);
+      source.push(tile_start(16'(700 + spacing)));
+      header = source.plane(default_header(10'd5), 9000, 0, 0);
       header.zfunc = FUNC_ALWAYS;
-      push(header_record(header));
-      push(block_record(6'd20, 16'h0010, 1'b0));
-      for (int step = 1; step < spacing; step++) push(block_record(6'(30 + step), 16'h0000, 1'b0));
-      push(block_record(6'd20, 16'h0010, 1'b1));
-      header = plane(default_header(10'd6), 100, 0, 0);
-      push(header_record(header));
-      push(block_record(6'd20, 16'h0010, 1'b1));
+      source.push(header_record(header));
+      source.push(block_record(6'd20, 16'h0010, 1'b0));
+      for (int step = 1; step < spacing; step++) source.push(block_record(6'(30 + step), 16'h0000, 1'b0));
+      source.push(block_record(6'd20, 16'h0010, 1'b1));
+      header = source.plane(default_header(10'd6), 100, 0, 0);
+      source.push(header_record(header));
+      source.push(block_record(6'd20, 16'h0010, 1'b1));
     end
-    push(frame_end());
+    source.push(frame_end());
     drain("repeated pixel");
   endtask
 
@@ -873,31 +810,31 @@ module othrys_hsr_tb;
     header_t header;
     for (int spacing = 1; spacing <= 8; spacing++) begin
       // previous tile leaves stencil 0xFF at the index
-      push(tile_start(16'(800 + 2 * spacing), 24'hFFFFFF, 8'h00));
-      header = plane(default_header(10'd0), 100, 0, 0);
+      source.push(tile_start(16'(800 + 2 * spacing), 24'hFFFFFF, 8'h00));
+      header = source.plane(default_header(10'd0), 100, 0, 0);
       header.zpass = SOP_REPLACE;
       header.sref  = 8'hFF;
-      push(header_record(header));
-      push(block_record(6'(spacing), 16'hFFFF, 1'b1));
+      source.push(header_record(header));
+      source.push(block_record(6'(spacing), 16'hFFFF, 1'b1));
       // new tile: a failing test replaces with 0x05 under mask 0x0F, then the same index is tested again
-      push(tile_start(16'(801 + 2 * spacing), 24'hFFFFFF, 8'h00));
-      header = plane(default_header(10'd1), 100, 0, 0);
+      source.push(tile_start(16'(801 + 2 * spacing), 24'hFFFFFF, 8'h00));
+      header = source.plane(default_header(10'd1), 100, 0, 0);
       header.sfunc  = FUNC_EQUAL;
       header.sref   = 8'h05;
       header.smask  = 8'hFF;
       header.swmask = 8'h0F;
       header.sfail  = SOP_REPLACE;
-      push(header_record(header));
-      push(block_record(6'(spacing), 16'hFFFF, 1'b0));
-      for (int step = 1; step < spacing; step++) push(block_record(6'(40 + step), 16'h0001, 1'b0));
-      push(block_record(6'(spacing), 16'hFFFF, 1'b1));
-      header = plane(default_header(10'd2), 50, 0, 0);
+      source.push(header_record(header));
+      source.push(block_record(6'(spacing), 16'hFFFF, 1'b0));
+      for (int step = 1; step < spacing; step++) source.push(block_record(6'(40 + step), 16'h0001, 1'b0));
+      source.push(block_record(6'(spacing), 16'hFFFF, 1'b1));
+      header = source.plane(default_header(10'd2), 50, 0, 0);
       header.sfunc = FUNC_EQUAL;
       header.sref  = 8'h05;
-      push(header_record(header));
-      push(block_record(6'(spacing), 16'hF0F0, 1'b1));
+      source.push(header_record(header));
+      source.push(block_record(6'(spacing), 16'hF0F0, 1'b1));
     end
-    push(frame_end());
+    source.push(frame_end());
     drain("stencil first write");
   endtask
 
@@ -908,48 +845,48 @@ module othrys_hsr_tb;
     clear_errors();
 
     // code 2 before any tile, then code 1
-    push(header_record(default_header(10'd1)));
-    push(block_record(6'd0, 16'hFFFF, 1'b1));
+    source.push(header_record(default_header(10'd1)));
+    source.push(block_record(6'd0, 16'hFFFF, 1'b1));
     drain("errors, no tile");
     check_registers("after code 2");
-    push(reserved);
+    source.push(reserved);
     drain("errors, reserved");
     check_registers("after code 1 behind code 2");
     clear_errors();
-    push(reserved);
+    source.push(reserved);
     drain("errors, reserved");
     check_registers("after code 1");
     clear_errors();
 
     // code 3 and 4 inside a tile, with the tile going on
-    push(tile_start(16'd900, 24'h400000, 8'h10));
-    push(block_record(6'd5, 16'hFFFF, 1'b0));
-    header = plane(default_header(10'd10), 1000, 0, 0);
-    push(header_record(header));
-    push(block_record(6'd5, 16'h00FF, 1'b0));
-    push(header_record(default_header(10'd10, 10)));
-    push(reserved);
-    push(block_record(6'd6, 16'h00FF, 1'b1));
-    push(block_record(6'd7, 16'hFFFF, 1'b1));
-    push(header_record(default_header(10'd9, 10)));
-    header = plane(default_header(10'd11), 900, 0, 0);
-    push(header_record(header));
-    push(block_record(6'd5, 16'h0F0F, 1'b1));
-    push(tile_start(16'd901));
+    source.push(tile_start(16'd900, 24'h400000, 8'h10));
+    source.push(block_record(6'd5, 16'hFFFF, 1'b0));
+    header = source.plane(default_header(10'd10), 1000, 0, 0);
+    source.push(header_record(header));
+    source.push(block_record(6'd5, 16'h00FF, 1'b0));
+    source.push(header_record(default_header(10'd10, 10)));
+    source.push(reserved);
+    source.push(block_record(6'd6, 16'h00FF, 1'b1));
+    source.push(block_record(6'd7, 16'hFFFF, 1'b1));
+    source.push(header_record(default_header(10'd9, 10)));
+    header = source.plane(default_header(10'd11), 900, 0, 0);
+    source.push(header_record(header));
+    source.push(block_record(6'd5, 16'h0F0F, 1'b1));
+    source.push(tile_start(16'd901));
     drain("errors, codes 3 and 4");
     check_registers("after codes 3 and 4");
     clear_errors();
 
     // code 2 after an end flag, code 4 for a repeated tag as the first error
-    push(frame_end());
-    push(header_record(default_header(10'd20)));
-    push(block_record(6'd1, 16'hFFFF, 1'b1));
-    push(tile_start(16'd902));
-    push(header_record(default_header(10'd20)));
-    push(block_record(6'd1, 16'hFFFF, 1'b0));
-    push(header_record(default_header(10'd20)));
-    push(block_record(6'd2, 16'hFFFF, 1'b1));
-    push(frame_end());
+    source.push(frame_end());
+    source.push(header_record(default_header(10'd20)));
+    source.push(block_record(6'd1, 16'hFFFF, 1'b1));
+    source.push(tile_start(16'd902));
+    source.push(header_record(default_header(10'd20)));
+    source.push(block_record(6'd1, 16'hFFFF, 1'b0));
+    source.push(header_record(default_header(10'd20)));
+    source.push(block_record(6'd2, 16'hFFFF, 1'b1));
+    source.push(frame_end());
     drain("errors, end flag");
     check_registers("after code 2 at frame end");
     clear_errors();
@@ -959,35 +896,59 @@ module othrys_hsr_tb;
   // R10: empty tiles and tiles whose primitives all fail
   task automatic case_empty_tiles();
     header_t header;
-    push(tile_start(16'd1000));
-    push(tile_start(16'd1001, 24'h000000, 8'h00));
+    source.push(tile_start(16'd1000));
+    source.push(tile_start(16'd1001, 24'h000000, 8'h00));
     header = default_header(10'd1, 50);
-    push(header_record(header));
-    for (int index = 0; index < 8; index++) push(block_record(6'(index), 16'hFFFF, index == 7));
+    source.push(header_record(header));
+    for (int index = 0; index < 8; index++) source.push(block_record(6'(index), 16'hFFFF, index == 7));
     header = default_header(10'd2, 0);
     header.zfunc = FUNC_NEVER;
-    push(header_record(header));
-    push(block_record(6'd9, 16'hFFFF, 1'b1));
+    source.push(header_record(header));
+    source.push(block_record(6'd9, 16'hFFFF, 1'b1));
     header = default_header(10'd3, 0);
     header.tagwrite = 1'b0;
     header.zfunc = FUNC_ALWAYS;
-    push(header_record(header));
-    push(block_record(6'd10, 16'hFFFF, 1'b1));
-    push(header_record(default_header(10'd4)));
+    source.push(header_record(header));
+    source.push(block_record(6'd10, 16'hFFFF, 1'b1));
+    source.push(header_record(default_header(10'd4)));
     header = default_header(10'd5, 10);
-    push(header_record(header));
-    push(block_record(6'd11, 16'h0000, 1'b1));
-    push(tile_start(16'd1002));
+    source.push(header_record(header));
+    source.push(block_record(6'd11, 16'h0000, 1'b1));
+    source.push(tile_start(16'd1002));
     // every pixel fails the stencil test
-    push(tile_start(16'd1003, 24'hFFFFFF, 8'h00));
+    source.push(tile_start(16'd1003, 24'hFFFFFF, 8'h00));
     header = default_header(10'd0, 10);
     header.sfunc = FUNC_EQUAL;
     header.sref  = 8'h01;
     header.sfail = SOP_INCR;
-    push(header_record(header));
-    for (int index = 20; index < 24; index++) push(block_record(6'(index), 16'hFFFF, index == 23));
-    push(frame_end());
+    source.push(header_record(header));
+    for (int index = 20; index < 24; index++) source.push(block_record(6'(index), 16'hFFFF, index == 23));
+    source.push(frame_end());
     drain("empty tiles");
+  endtask
+
+  // register map: unknown offsets fail, read-only registers ignore writes
+  task automatic case_registers();
+    logic [31:0] data;
+    logic [11:0] unknown [4] = '{12'h024, 12'h040, 12'h800, 12'hFFC};
+    logic [11:0] read_only [6] = '{REG_ID, REG_CONFIG, REG_STATUS, REG_TILE_COUNT, REG_BLOCK_COUNT, REG_RELEASE_COUNT};
+    bit slverr;
+    bit cut;
+    foreach (unknown[position]) begin
+      apb_access(1'b0, unknown[position], '0, data, slverr, cut);
+      if (!slverr || data !== 32'h0) fail($sformatf("read of offset %h: pslverr %0d data %h", unknown[position], slverr, data));
+      apb_access(1'b1, unknown[position], 32'hFFFF_FFFF, data, slverr, cut);
+      if (!slverr) fail($sformatf("write of offset %h ended without pslverr", unknown[position]));
+    end
+    foreach (read_only[position]) begin
+      apb_access(1'b1, read_only[position], 32'h5A5A_5A5A, data, slverr, cut);
+      if (slverr) fail($sformatf("write of read-only offset %h ended with pslverr", read_only[position]));
+    end
+    expect_register(REG_ID | 12'h003, ID_VALUE, "ID with paddr[1:0] set");
+    expect_register(REG_CONFIG, 32'(lanes), "CONFIG after a write");
+    apb_write(REG_SCRATCH | 12'h002, 32'hC0DE_0001);
+    scratch_expected = 32'hC0DE_0001;
+    check_registers("register map");
   endtask
 
   task automatic test_directed();
@@ -1002,100 +963,35 @@ module othrys_hsr_tb;
     if (only == "" || only == "stencil") case_stencil_first_write();
     if (only == "" || only == "errors") case_error_records();
     if (only == "" || only == "empty") case_empty_tiles();
+    if (only == "" || only == "registers") case_registers();
     check_registers("directed");
   endtask
 
   // ---------------------------------------------------------------------
   // random traffic
 
-  function automatic header_t random_header(logic [9:0] tag);
-    header_t header;
-    int pick;
-    header = default_header(tag);
-    header.a = 24'(rng.chance(10) ? rng.next() : rng.range(-8192, 8192));
-    header.b = 24'(rng.chance(10) ? rng.next() : rng.range(-8192, 8192));
-    header.c = 32'(rng.chance(5) ? rng.next() : 16 * rng.range(-1000, 24'hFFFFFF + 1000));
-    pick = rng.range(0, 9);
-    header.zfunc    = pick < 5 ? FUNC_LESS : 3'(rng.range(0, 7));
-    header.zwrite   = rng.chance(85);
-    header.tagwrite = rng.chance(90);
-    if (rng.chance(30)) begin
-      header.sfunc  = 3'(rng.range(0, 7));
-      header.sref   = 8'(rng.next());
-      header.smask  = rng.chance(50) ? 8'hFF : 8'(rng.next());
-      header.swmask = rng.chance(50) ? 8'hFF : 8'(rng.next());
-      header.sfail  = 3'(rng.range(0, 7));
-      header.zfail  = 3'(rng.range(0, 7));
-      header.zpass  = 3'(rng.range(0, 7));
-    end
-    return header;
-  endfunction
 
-  function automatic logic [15:0] random_cover();
-    int pick = rng.range(0, 19);
-    if (pick < 7) return 16'hFFFF;
-    if (pick == 7) return 16'h0000;
-    if (pick < 12) return 16'(1 << rng.range(0, 15));
-    return 16'(rng.next());
-  endfunction
 
-  task automatic random_tile(int tile);
-    int tag = rng.range(-1, 20);
-    int prims = rng.range(0, 14);
-    push(tile_start(16'(tile), rng.chance(70) ? 24'hFFFFFF : 24'(rng.next()), rng.chance(70) ? 8'h00 : 8'(rng.next())),
-         rng.chance(10) ? rng.range(1, 6) : 0);
-    for (int prim = 0; prim < prims; prim++) begin
-      int blocks;
-      int index;
-      tag += rng.chance(80) ? 1 : rng.range(1, 60);
-      if (tag > 1023) break;
-      if (rng.chance(40)) begin
-        int x0, y0, x1, y1, x2, y2;
-        large_triangle(x0, y0, x1, y1, x2, y2, 1, rng.chance(50) ? 12 : 64);
-        push_triangle(random_header(10'(tag)), x0, y0, x1, y1, x2, y2);
-        continue;
-      end
-      push(header_record(random_header(10'(tag))));
-      blocks = rng.range(0, 12);
-      index = rng.range(0, 63);
-      for (int block = 0; block < blocks; block++) begin
-        int pick = rng.range(0, 9);
-        if (pick < 4) index = (index + 1) % 64;
-        else if (pick < 7) index = rng.range(0, 63);
-        push(block_record(6'(index), random_cover(), block == blocks - 1 && rng.chance(85)),
-             rng.chance(5) ? rng.range(1, 4) : 0);
-      end
-      // occasional records out of order
-      if (rng.chance(4)) push('1);
-      if (rng.chance(4)) push(block_record(6'(rng.range(0, 63)), 16'hFFFF, 1'b1));
-      if (rng.chance(4)) push(header_record(random_header(10'(rng.range(0, tag)))));
-    end
-    if (rng.chance(10)) begin
-      push(frame_end());
-      if (rng.chance(50)) push(header_record(random_header(10'd0)));
-      if (rng.chance(50)) push(block_record(6'd0, 16'hFFFF, 1'b0));
-    end
-  endtask
 
   task automatic random_knobs();
-    int pick = rng.range(0, 5);
-    gap_percent = pick == 0 ? 0 : rng.range(0, 60);
-    pick = rng.range(0, 5);
-    shd_percent = pick < 2 ? 100 : (pick < 4 ? rng.range(20, 90) : rng.range(2, 10));
-    pick = rng.range(0, 5);
-    rel_percent = pick < 2 ? 100 : (pick < 4 ? rng.range(20, 90) : rng.range(2, 10));
+    int pick = source.rng.range(0, 5);
+    gap_percent = pick == 0 ? 0 : source.rng.range(0, 60);
+    pick = source.rng.range(0, 5);
+    shd_percent = pick < 2 ? 100 : (pick < 4 ? source.rng.range(20, 90) : source.rng.range(2, 10));
+    pick = source.rng.range(0, 5);
+    rel_percent = pick < 2 ? 100 : (pick < 4 ? source.rng.range(20, 90) : source.rng.range(2, 10));
   endtask
 
   task automatic test_random();
-    int tile = rng.range(0, 65535);
+    int tile = source.rng.range(0, 65535);
     for (int batch = 0; batch < 10; batch++) begin
       random_knobs();
-      for (int count = 0; count < 6; count++) random_tile(tile++);
-      if (batch % 3 == 2) push(frame_end());
+      for (int count = 0; count < 6; count++) source.random_tile(tile++);
+      if (batch % 3 == 2) source.push(frame_end());
       // register traffic while the records flow
-      while (source_queue.size() > 0) begin
+      while (source.queue.size() > 0) begin
         logic [31:0] data;
-        logic [31:0] value = rng.next();
+        logic [31:0] value = source.rng.next();
         apb_write(REG_SCRATCH, value);
         scratch_expected = value;
         apb_read(REG_SCRATCH, data);
@@ -1109,7 +1005,7 @@ module othrys_hsr_tb;
     gap_percent = 0;
     shd_percent = 100;
     rel_percent = 100;
-    push(frame_end());
+    source.push(frame_end());
     drain("random end");
     check_registers("random end");
   endtask
@@ -1117,33 +1013,21 @@ module othrys_hsr_tb;
   // ---------------------------------------------------------------------
   // resets
 
-  // a short scene whose shading and releases are checked after each reset
-  task automatic probe_scene(int tile);
-    header_t header;
-    push(tile_start(16'(tile)));
-    header = plane(default_header(10'd1), 5000, 0, 0);
-    push(header_record(header));
-    for (int index = 0; index < 6; index++) push(block_record(6'(index), 16'hFFFF, index == 5));
-    header = plane(default_header(10'd2), 4000, 0, 0);
-    push(header_record(header));
-    for (int index = 0; index < 6; index++) push(block_record(6'(index), 16'hFFFF, index == 5));
-    push(frame_end());
-  endtask
 
   // core reset in mid-traffic, then headers and blocks before the first tile-start
   task automatic reset_mid_traffic(int round);
-    gap_percent = rng.range(0, 30);
-    shd_percent = rng.range(30, 100);
-    rel_percent = rng.range(30, 100);
-    for (int count = 0; count < 3; count++) random_tile(1100 + 3 * round + count);
-    wait_cycles(rng.range(5, 200));
+    gap_percent = source.rng.range(0, 30);
+    shd_percent = source.rng.range(30, 100);
+    rel_percent = source.rng.range(30, 100);
+    for (int count = 0; count < 3; count++) source.random_tile(1100 + 3 * round + count);
+    wait_cycles(source.rng.range(5, 200));
     core_reset_pulse(40.0);
-    source_queue.delete();
+    source.queue.delete();
     // offered on the first cycle that rast_ready can be high
-    push(header_record(default_header(10'd3)));
-    push(block_record(6'd4, 16'hFFFF, 1'b0));
-    push(block_record(6'd5, 16'hFFFF, 1'b1));
-    probe_scene(1150 + round);
+    source.push(header_record(default_header(10'd3)));
+    source.push(block_record(6'd4, 16'hFFFF, 1'b0));
+    source.push(block_record(6'd5, 16'hFFFF, 1'b1));
+    source.probe_scene(1150 + round);
     drain($sformatf("reset round %0d", round));
     gap_percent = 0;
     shd_percent = 100;
@@ -1153,20 +1037,19 @@ module othrys_hsr_tb;
 
   // one reset during one cycle of an access to a core register
   task automatic reset_in_access(bit core, int offset, bit write);
-    logic [31:0] old_value = rng.next();
-    logic [31:0] new_value = rng.next();
+    logic [31:0] old_value = source.rng.next();
+    logic [31:0] new_value = source.rng.next();
     logic [31:0] data;
     logic [31:0] rdata;
     bit slverr;
     bit cut;
-    realtime fall_ns;
+    bit swept_cut;
     apb_write(REG_SCRATCH, old_value);
     scratch_expected = old_value;
     fork
       apb_access(write, REG_SCRATCH, new_value, rdata, slverr, cut);
       begin
         #(offset * 2.5 + 1.1);
-        fall_ns = $realtime;
         if (core) core_reset_pulse(40.0);
         else begin
           @(posedge pclk);
@@ -1184,21 +1067,29 @@ module othrys_hsr_tb;
       if (!write && !slverr && rdata !== old_value && rdata !== 32'h0)
         fail($sformatf("SCRATCH read across a core reset gave %h, expected %h or 0", rdata, old_value));
       scratch_expected = '0;
-      // the first access right after the reset
+      // The pclk side sees the end of the core reset through its synchronizer, so allow it a few cycles.
+      repeat (4) @(negedge pclk);
       apb_read(REG_SCRATCH, data);
       if (data !== 32'h0) fail($sformatf("SCRATCH %h after a core reset (write at offset %0d replayed?)", data, offset));
     end else begin
       wait (presetn);
-      if (!cut && !slverr && write) scratch_expected = new_value;
-      if (!cut && !slverr && !write && rdata !== old_value)
+      swept_cut = cut;
+      if (!cut && slverr) fail($sformatf("access at offset %0d ended with pslverr before presetn", offset));
+      if (!cut && !write && rdata !== old_value)
         fail($sformatf("SCRATCH read before presetn gave %h, expected %h", rdata, old_value));
-      // the first access right after the reset
+      // the first access right after the reset, then one more once the APB side is surely out of reset
       apb_access(1'b0, REG_SCRATCH, '0, data, slverr, cut);
-      if (slverr || cut) fail("first access after presetn failed");
-      else if (data !== scratch_expected && !(write && cut && data === new_value)) begin
-        if (!(write && data === new_value && fall_ns < apb_end_ns))
-          fail($sformatf("SCRATCH %h after presetn at offset %0d, expected %h", data, offset, scratch_expected));
+      if (slverr || cut) begin
+        fail("first access after presetn failed");
+        repeat (4) @(negedge pclk);
+        apb_read(REG_SCRATCH, data);
       end
+      if (write && !swept_cut && data !== new_value)
+        fail($sformatf("SCRATCH %h after presetn at offset %0d, expected the completed write %h", data, offset, new_value));
+      if (write && swept_cut && data !== new_value && data !== old_value)
+        fail($sformatf("SCRATCH %h after presetn at offset %0d, expected %h or %h", data, offset, old_value, new_value));
+      if (!write && data !== old_value)
+        fail($sformatf("SCRATCH %h after presetn cut a read at offset %0d, expected %h", data, offset, old_value));
       scratch_expected = data;
     end
     apb_write(REG_SCRATCH, new_value ^ 32'hA5A5_5A5A);
@@ -1211,32 +1102,36 @@ module othrys_hsr_tb;
     bit cut;
     int rounds;
 
+    apb_read(REG_SCRATCH, scratch_expected);
+    $display("core register access takes %0.1f ns", apb_end_ns - apb_start_ns);
+
     // reset in mid-traffic, each time followed by stray headers and blocks
     for (int round = 0; round < 4; round++) reset_mid_traffic(round);
 
     // presetn alone in mid-traffic: the core keeps running
     clear_errors();
-    probe_scene(1200);
-    for (int count = 0; count < 4; count++) random_tile(1201 + count);
-    push(frame_end());
-    wait_cycles(rng.range(10, 100));
+    source.probe_scene(1200);
+    for (int count = 0; count < 4; count++) source.random_tile(1201 + count);
+    source.push(frame_end());
+    wait_cycles(source.rng.range(10, 100));
     apb_reset_pulse(40.0);
     drain("presetn in traffic");
     check_registers("presetn in traffic");
 
     // presetn with no access after a completed write of ERROR_COUNT must not repeat it
     clear_errors();
-    push('1);
-    push('1);
+    source.push('1);
+    source.push('1);
     drain("errors before presetn");
-    repeat (rng.range(1, 9)) @(negedge pclk);
-    #(rng.range(0, 90) * 0.1);
+    repeat (source.rng.range(1, 9)) @(negedge pclk);
+    #(source.rng.range(0, 90) * 0.1);
     apb_reset_pulse(40.0);
+    repeat (4) @(negedge pclk);
     check_registers("presetn after a write");
 
     // each reset alone at each point of a core register access
     rounds = 0;
-    for (int offset = 0; offset < 32; offset++) begin
+    for (int offset = 0; offset < 36; offset++) begin
       reset_in_access(1'b1, offset, offset % 2 == 0);
       reset_in_access(1'b0, offset, offset % 3 != 0);
       rounds++;
@@ -1246,22 +1141,22 @@ module othrys_hsr_tb;
     // both resets together from a random start, at their minimum length
     for (int round = 0; round < 3; round++) begin
       logic [31:0] rdata;
-      gap_percent = rng.range(0, 30);
-      for (int count = 0; count < 2; count++) random_tile(1300 + 2 * round + count);
-      wait_cycles(rng.range(0, 120));
+      gap_percent = source.rng.range(0, 30);
+      for (int count = 0; count < 2; count++) source.random_tile(1300 + 2 * round + count);
+      wait_cycles(source.rng.range(0, 120));
       fork
         apb_access(1'b1, REG_SCRATCH, 32'h1234_5678, rdata, slverr, cut);
         core_reset_pulse(40.0);
         begin
-          #(rng.range(0, 300) * 0.1);
+          #(source.rng.range(0, 300) * 0.1);
           apb_reset_pulse(40.0);
         end
       join
-      source_queue.delete();
+      source.queue.delete();
       wait_core_ready();
       wait (presetn);
       gap_percent = 0;
-      probe_scene(1310 + round);
+      source.probe_scene(1310 + round);
       drain($sformatf("both resets round %0d", round));
       check_registers($sformatf("both resets round %0d", round));
     end
@@ -1272,7 +1167,8 @@ module othrys_hsr_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    rng = new(seed);
+    void'($value$plusargs("print_limit=%d", print_limit));
+    source.rng = new(seed);
     case (test_name)
       "workload": watchdog_ns = 20000.0;
       "small":    watchdog_ns = 20000.0;
