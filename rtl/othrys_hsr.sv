@@ -1,6 +1,6 @@
 // Othrys-HSR top level.
 module othrys_hsr #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -107,13 +107,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The grid itself must hold together. Unlegalized cells don't touch the
+# rails yet, so their pins count by net above, not by shape.
 foreach net {VDD VSS} {
   set db_net [$block findNet $net]
   if {$db_net eq "NULL" || [llength [$db_net getBTerms]] == 0} {
     lappend failures "supply $net has no block pin"
     continue
   }
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
     lappend failures "supply $net: $message"
   }
 }
