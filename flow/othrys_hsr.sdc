@@ -27,14 +27,8 @@ if {$mode eq "func"} {
 }
 
 # Drivers and loads
-# Each mode sets them on the ports that it budgets.
-if {$mode eq "func"} {
-  set budgeted {rast_* shd_* rel_* apb_*}
-} else {
-  set budgeted {scan_*}
-}
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports -filter "direction == input" $budgeted]
-set_load 4 [get_ports -filter "direction == output" $budgeted]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -50,57 +44,56 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
-# Functional ports
-# The shift mode budgets only the scan ports.
-if {$mode eq "func"} {
-  # Rasterizer
-  set_input_delay {*}$core -max 620 [get_ports {rast_valid rast_data[*]}]
-  set_input_delay {*}$core -min 0 [get_ports {rast_valid rast_data[*]}]
-  set_output_delay {*}$core -max 620 [get_ports rast_ready]
-  set_output_delay {*}$core -min 0 [get_ports rast_ready]
+# Rasterizer
+set_input_delay {*}$core -max 620 [get_ports {rast_valid rast_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {rast_valid rast_data[*]}]
+set_output_delay {*}$core -max 620 [get_ports rast_ready]
+set_output_delay {*}$core -min 0 [get_ports rast_ready]
 
-  # Shading
-  set_input_delay {*}$core -max 430 [get_ports shd_ready]
-  set_input_delay {*}$core -min 0 [get_ports shd_ready]
-  set_output_delay {*}$core -max 430 [get_ports {shd_valid shd_data[*]}]
-  set_output_delay {*}$core -min 0 [get_ports {shd_valid shd_data[*]}]
+# Shading
+set_input_delay {*}$core -max 430 [get_ports shd_ready]
+set_input_delay {*}$core -min 0 [get_ports shd_ready]
+set_output_delay {*}$core -max 430 [get_ports {shd_valid shd_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {shd_valid shd_data[*]}]
 
-  # Release
-  set_input_delay {*}$core -max 380 [get_ports rel_ready]
-  set_input_delay {*}$core -min 0 [get_ports rel_ready]
-  set_output_delay {*}$core -max 380 [get_ports {rel_valid rel_data[*]}]
-  set_output_delay {*}$core -min 0 [get_ports {rel_valid rel_data[*]}]
+# Release
+set_input_delay {*}$core -max 380 [get_ports rel_ready]
+set_input_delay {*}$core -min 0 [get_ports rel_ready]
+set_output_delay {*}$core -max 380 [get_ports {rel_valid rel_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {rel_valid rel_data[*]}]
 
-  # APB
-  set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-  set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-  set_input_delay {*}$apb -max 5000 $apb_inputs
-  set_input_delay {*}$apb -min 0 $apb_inputs
-  set_output_delay {*}$apb -max 5000 $apb_outputs
-  set_output_delay {*}$apb -min 0 $apb_outputs
-}
+# APB
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb -max 5000 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max 5000 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Scan
-# Chain 15 holds the pclk flops, chains 0 to 14 the clk flops.
+# Chain 15 holds the pclk flops, chains 0 to 14 the clk flops. In func the
+# scan ports carry no data and get a zero delay, which keeps their paths
+# timed within one cycle without an exception.
 if {$mode eq "shift"} {
-  set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-  set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-  set_input_delay {*}$core -max 3000 $core_scan_in
-  set_input_delay {*}$core -min 0 $core_scan_in
-  set_output_delay {*}$core -max 3000 $core_scan_out
-  set_output_delay {*}$core -min 0 $core_scan_out
-  set_input_delay {*}$apb -max 3000 [get_ports {scan_in[15]}]
-  set_input_delay {*}$apb -min 0 [get_ports {scan_in[15]}]
-  set_output_delay {*}$apb -max 3000 [get_ports {scan_out[15]}]
-  set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
-  set_input_delay {*}$core -max 3000 [get_ports scan_en]
-  set_input_delay {*}$core -min 0 [get_ports scan_en]
-  set_input_delay {*}$apb -max 3000 [get_ports scan_en] -add_delay
-  set_input_delay {*}$apb -min 0 [get_ports scan_en] -add_delay
+  set scan_delay 3000
 } else {
-  # The chains carry no functional data. With scan_en held at 0 a scan
-  # output only repeats a flop that its functional paths already time.
-  set_false_path -to [get_ports {scan_out[*]}]
+  set scan_delay 0
+}
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core -max $scan_delay $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max $scan_delay $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$apb -max $scan_delay [get_ports {scan_in[15]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb -max $scan_delay [get_ports {scan_out[15]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
+if {$mode eq "shift"} {
+  set_input_delay {*}$core -max $scan_delay [get_ports scan_en]
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
+  set_input_delay {*}$apb -max $scan_delay [get_ports scan_en] -add_delay
+  set_input_delay {*}$apb -min 0 [get_ports scan_en] -add_delay
 }
 
 # Clock crossing

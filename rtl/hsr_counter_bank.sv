@@ -180,6 +180,18 @@ module hsr_counter_bank (
     written_entry <= write_entry[11:0];
   end
 
+  // checks
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (read_valid && write_valid && (read_tag == write_tag)) begin
+        assert (read_from_write);
+      end
+      if (read_valid && !read_close) begin
+        assert (stored_closed && (stored_count >= read_amount));
+      end
+    end
+  end
+
   assign release_tag = write_tag;
   assign release_slot = write_slot;
 

@@ -360,4 +360,24 @@ module hsr_front
 
   assign front_busy = input_busy | (|stage_valid);
 
+  // commit bound
+  logic [EVENT_DELAY:1] commit_watch;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_watch <= '0;
+    end else begin
+      commit_watch <= {commit_watch[EVENT_DELAY-1:1], issue_block};
+    end
+  end
+
+  // A block sits in the input register one cycle after acceptance and
+  // writes the depth macros on the edge after stage EVENT_DELAY.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (EVENT_DELAY + 1 <= 7);
+      assert (commit_watch[EVENT_DELAY] == stage_block[EVENT_DELAY]);
+    end
+  end
+
 endmodule

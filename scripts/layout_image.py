@@ -33,9 +33,10 @@ def main():
     view.load_layout(def_file, options, True)
     view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
     view.max_hier()
-    # Cells, macros (their M4 obstruction), pins and the M9 straps
+    # Cells (by their M1), macros (their M4 obstruction), pins and the M9 straps
     styles = {
         "200/0": ("#909090", "#c8c8c8", 0),
+        "19/0": ("#a0a0a0", "#b8b8b8", 0),
         "40/4": ("#203880", "#4a6fd0", 0),
         "40/251": ("#c00000", "#e03030", 0),
         "50/251": ("#c00000", "#e03030", 0),
