@@ -29,7 +29,7 @@ COMMON = $(PROJECT_DIR)/flow/common.tcl $(PROJECT_DIR)/flow/othrys_hsr.sdc
 RUN_TIME = env time -f 'Elapsed %e s, peak memory %M KB'
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan tapcell scan_swap pdn global_place scan_stitch \
+.PHONY: ci synth floorplan tapcell scan_swap pdn global_place scan_stitch \
   repair_design repair_timing detail_place place ci-flow checks clean FORCE
 
 # A stage restarts when the content of its inputs changes. Each stamp holds
@@ -103,3 +103,7 @@ checks: $(BUILD)/4_5_detail_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# CI: the README's test command
+ci:
+	bash scripts/ci.sh
