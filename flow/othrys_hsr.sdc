@@ -72,12 +72,12 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Scan
 # Chain 15 holds the pclk flops, chains 0 to 14 the clk flops. In func the
-# scan ports carry no data and get a zero delay, which keeps their paths
-# timed within one cycle without an exception.
+# scan ports carry no data, so they get a token 100 ps, which keeps their
+# paths timed within one cycle without an exception.
 if {$mode eq "shift"} {
   set scan_delay 3000
 } else {
-  set scan_delay 0
+  set scan_delay 100
 }
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]

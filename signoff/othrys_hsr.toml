@@ -34,13 +34,13 @@ from = ["rst_n", "presetn"]
 reason = "each reset pin is sampled by its own two-flop synchronizer"
 
 # Ports that the locked budgets leave out of a mode. In func the scan ports
-# carry no data (scan_en is held low), so they get no budget beyond the
-# cycle. The functional ports keep their func budgets while shifting.
+# carry no data (scan_en is held low) and get a token 0.1 ns. The functional
+# ports keep their func budgets while shifting.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
