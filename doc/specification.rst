@@ -11,7 +11,10 @@ one record per primitive and block, while the next tile is already being
 tested into the other tag-buffer slot.
 
 The block is closed flat as one level, ``othrys_hsr``, in ASAP7 at 1.05 GHz
-(``clk`` = 0.952 ns at SS, 0.63 V, 100 C). Ports, records and registers are
+(``clk`` = 0.952 ns at SS, 0.63 V, 100 C), with ``LANES`` = 8. The first
+synthesis at 16 lanes gave 69,637 cells, and 8 lanes came nearer the planned
+50,000 (64,983 placed cells), so a block takes two cycles in the test stage
+and the peak rate is one block every two cycles. Ports, records and registers are
 given in the interface document (Othrys-HSR interface). This document
 describes how the block is built.
 
@@ -61,8 +64,11 @@ E3     test result, merged depth/stencil write data and tag write data
 E4     depth, stencil and tag writes commit in the macros
 =====  =====================================================================
 
-The 7-cycle commit bound therefore has three cycles to spare. With 8 lanes a
-block spends two cycles in the test stage, halves in order, and commits at E5.
+The 7-cycle commit bound therefore has three cycles to spare. With 8 lanes,
+as built, a block spends two cycles in the test stage (even pixels, then odd
+pixels) and commits at E5, and ``rast_ready`` is low for one cycle after each
+accepted block. An assertion in ``hsr_front`` checks that every block writes
+the depth macros on that edge.
 
 A block reads its index at E1, but the three blocks ahead of it may not have
 written yet. The block at E4 writes on the same edge as our read (the macro
@@ -170,17 +176,19 @@ Floorplan
 
 The core is a 1.6:1 rectangle, long west to east in the direction of the
 data, sized for 53% utilization (standard cells, with the scan flops' extra
-area, and macros over the core area). The plan's estimate of 4,800 um2 of
-cells and 4,214 um2 of macros gives about 165 um by 103 um. The first
-synthesis replaces the estimate, and the runs record the figures.
+area, and macros over the core area). The plan's first estimate of 4,800 um2
+of cells gave about 165 um by 103 um. Synthesis at 8 lanes gave 8,743 um2 of
+cells, and the scan swap adds about 900 um2. With the 18 macros (4,214 um2)
+that needs about 26,100 um2 of core at 53%, so the core is 204.3 um by
+127.7 um. Placed, the utilization is 54.3%.
 
 The macros (8.36 um by 28 um each) stand in two rows of back-to-back pairs,
 one along the north edge and one along the south. Each is placed R0 or MY so
 that its pin edge (M4, on the macro's west side) faces its own logic. Facing
 pin edges of neighbouring pairs share a 15 um channel that holds the logic of
 both. A row is about 75 um of macros and four channels of 15 um, 135 um in
-all, which leaves about 30 um at the ends for the input strip and the output
-logic.
+all. In the larger core that leaves about 35 um at each end for the input
+strip and the output logic.
 
 .. code-block:: none
 
@@ -199,7 +207,9 @@ Power grid
 
 The grid has M1 rails, M2 followpins, M5 and M6 straps, a macro grid of M5
 over the fakeregfile M4 supply pins, and an M8/M9 mesh whose M9 straps are the
-block's supply pins. Signals route on M2 to M7. Static IR drop must stay
+block's supply pins. pdngen cannot stack vias from M6 to M9 past the M8
+straps, so an M7 strap (0.544 um) lies under each M9 strap, which takes about
+10% of the M7 tracks. Signals route on M2 to M7. Static IR drop must stay
 within 3% per rail. Sign-off takes each macro's power from its Liberty view at
 the workload's activity: 1.345 pJ on every edge of each of its two clock pins,
 so about 5.8 mW for a macro accessed every cycle and up to 104 mW for all 18.
