@@ -115,8 +115,11 @@ An update reads its word at one edge, its result is registered at the next,
 and the macro is written at the one after. An update can therefore meet two
 older updates of its bank that the macro does not hold yet, and the forward
 mux compares against both. Up to four primitives reach zero in one cycle, one
-per bank, while the release port sends one a cycle. The release-pending maps
-absorb such bursts.
+per bank, while the release port sends at most one a cycle. The release-pending maps
+absorb such bursts. A dense map drains at one tag a cycle (2,048 releases of
+two full maps take 2,048 cycles in the bench). A sparse map drains at about
+one every two cycles, because the registered summary still shows a group
+for one cycle after it has emptied, which costs an empty load.
 
 Memories
 --------

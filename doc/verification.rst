@@ -29,6 +29,9 @@ release sink      random ``rel_ready`` at a set percentage, or held low
 APB master        one access at a time, abandoned when ``presetn`` falls
 reset drivers     pins move 0.3 ``clk`` periods after an edge, low for 40 ns
 scoreboard        compares every shading and release record with the model
+probe builder     a second model instance that follows the directed records as
+                  they are queued, so a probe can be built from the state they
+                  leave
 register checks   reads every core register once the design is idle
 watchdog          ends the run with ``BENCH FAIL`` after a fixed simulated time
 ================  ==============================================================
@@ -185,6 +188,52 @@ Test plan
      - unknown offsets, writes to read-only registers, ``paddr[1:0]`` set
      - ``apb_pslverr`` and zero data, ignored writes
      - register map
+   * - ``directed``
+     - two tiles of four full-tile layers, outputs always ready
+     - each record is taken in its first possible cycle (a block costs
+       16/``LANES`` cycles, any other record one)
+     - throughput rule
+   * - ``directed``
+     - three tile-starts back to back from idle and after a written tile
+       or an end flag, with ``shd_ready`` held low, then a header and a
+       block
+     - from idle the three are taken in consecutive cycles, then nothing
+       is taken for 150 cycles while both slots are busy
+     - R2
+   * - ``directed``
+     - one block per stencil operation and path (``sfail``, ``zfail``,
+       ``zpass``) on stored values set bit by bit, random and then
+       complemented, full write masks and then random ones, some blocks
+       mixing the paths. Then one probe primitive per stored value with
+       stencil function equal.
+     - every pixel holds exactly the model's stencil value, because a
+       pixel with any other value is not taken by its probe
+     - stencil operations
+   * - ``directed``
+     - one owner per block, then a primitive that overwrites exactly two
+       of its pixels for each of the 120 pixel pairs, then three owners
+       per block with random coverage, then a full-tile primitive
+     - every owner released once, when its last pixel goes
+     - old-tag grouping
+   * - ``directed``
+     - in each bank a primitive of 1,024 pixels, or two of 512, taken
+       back block by block with random coverage and gaps
+     - counts of 256 to 1,024 through the counter's forwarding, releases
+       at zero
+     - R3
+   * - ``directed``
+     - 16 primitives of one bank owning one pixel in each of 16 blocks,
+       then blocks that overwrite all 16 at once, back to back or each
+       followed by up to 20 empty headers
+     - the decrement queue stalls the port and loses no update
+     - decrement queue
+   * - ``directed``
+     - 1,024 empty primitives in each of two tiles, first with
+       ``rel_ready`` high, then held low until all 2,048 are pending,
+       then four sparse patterns held the same way
+     - every release once with the right tile, 2,048 pending releases
+       sent in at most 2,052 cycles
+     - R4, release map
    * - ``random``
      - random tiles: triangles and random blocks, random depth and stencil
        state, tag gaps, error records, end flags, random idle cycles and
@@ -231,8 +280,9 @@ plusargs                  content
 
 ``+case=NAME`` runs one directed case (``boundary``, ``flush``,
 ``counter``, ``burst``, ``reuse``, ``pixel``, ``stencil``, ``errors``,
-``empty``, ``registers``). ``+print_limit=N`` prints more than the first
-20 errors.
+``empty``, ``registers``, ``rate``, ``claim``, ``operations``,
+``grouping``, ``large``, ``queue``, ``releases``). ``+print_limit=N``
+prints more than the first 20 errors.
 
 Running the bench
 -----------------
@@ -253,42 +303,69 @@ line starting with ``ERROR`` with the simulated time and bench cycle.
 Results
 -------
 
-These results come from Verilator 5.046 on the RTL with 16 lanes, with
-``+period_ns=0.952``. All nine runs together take about 7 s.
+These results come from Verilator 5.046 on the RTL with its default of 8
+lanes, with ``+period_ns=0.952``. All nine runs pass and take about 7.4 s
+together.
 
 ========================  ======  =======  ===========================================
-run                       time    result   figures and failures
+run                       time    result   figures
 ========================  ======  =======  ===========================================
-``workload``              0.2 s   fail     ``block_rate_pct`` 96 over 2,767 cycles, the
-                                           best the scene allows. Fails on A below.
-``small``                 0.1 s   fail     ``small_block_rate_pct`` 76 (best 76),
-                                           ``sparse_block_rate_pct`` 46 (best 88).
-                                           Fails on A.
-``directed``              0.5 s   fail     ``burst_block_rate_pct`` 98. Fails on A.
-``random``, seeds 1 to 4  3.1 s   fail     Fails on A only.
-``resets``, seeds 1, 2    2.8 s   fail     Fails on A, once for each of 44 core resets.
+``workload``              0.3 s   pass     ``block_rate_pct`` 98 over 5,437 cycles, the
+                                           best the scene allows with 8 lanes
+``small``                 0.1 s   pass     ``small_block_rate_pct`` 86,
+                                           ``sparse_block_rate_pct`` 74
+``directed``              2.0 s   pass     ``burst_block_rate_pct`` 99,
+                                           ``release_burst_cycles`` 2,048
+``random``, seeds 1 to 4  2.5 s   pass
+``resets``, seeds 1, 2    2.5 s   pass
 ========================  ======  =======  ===========================================
 
-A. ``rast_ready`` is high in the first cycle after a core reset, which makes
-every run fail. No other mismatch was seen. The core leaves reset on the
-third ``clk`` edge after ``rst_n`` rises, and the ``rast_ready`` flop takes
-its normal value on that same edge, so it is high in the cycle that follows.
-The interface requires it low in that cycle.
+The ``directed`` run now covers 51,851 cycles (49 us simulated), well inside
+its 120 us watchdog. The ``rate`` case takes its 523 records in exactly the
+1,035 cycles the rule allows. The sparse release patterns are printed but
+not bounded. Their figures are in the limits below.
 
-An earlier version of the APB slave never ended an access that started in
-the first ``pclk`` cycle after ``presetn`` rose. That access's setup phase
-fell on edges where the APB side was still held in reset. The ``resets``
-runs caught it 36 times each, and the current RTL passes that check.
+Mutant check
+~~~~~~~~~~~~
 
-The sparse tiles run at 46% of the block rate while their record mix allows
-88%, so a tile's slot is freed later than the flush of its 16 blocks alone
-would need. The interface sets no bound on this.
+We ran the sign-off's mutant check on the same nine runs, before and after
+the cases ``rate``, ``claim``, ``operations``, ``grouping``, ``large``,
+``queue`` and ``releases`` were added. One mutant of the general draw was
+proved equivalent and replaced.
 
-With the parameter set to 8 lanes in a separate build outside the project,
-made before the APB slave changed, the same runs showed fault A and the
-APB fault and nothing else. That build gives a
-workload ``block_rate_pct`` of 98 (the best for 8 lanes) and checks that
-``rast_ready`` is low in the cycle after every block.
+=====================  ==========  ==========  =====
+draw                   before      after       bar
+=====================  ==========  ==========  =====
+general                23 of 30    27 of 30    26
+control                17 of 20    19 of 20    14
+=====================  ==========  ==========  =====
+
+The new cases catch a ``zfail`` stencil operation bit in one lane
+(``operations``), a set and a clear term of the release-pending map
+(``releases``), the decrement queue's stall threshold (``rate``, through the
+extra stall it causes at a level of one entry), the spare-slot term of the
+tile-start claim (``claim``, one cycle lost between tile-starts from idle)
+and one term of the release map's refill decision (``releases``).
+
+Three survivors of the general draw and one of the control draw remain:
+
+* Three forms of the tag macros' read enable of slot 0 stuck at 1. The
+  macro only registers extra reads. The block pipeline uses the read data
+  only in the cycle after a read that it asked for itself, at the same
+  address, and the flush uses it only in the cycle after its own read,
+  while it owns that slot's port (the mutated term is not used then). No
+  output can change, and we found no test that shows them.
+* ``drain_word[1]`` stuck at 0 in the refill decision of the release map.
+  A word of two pending tags {1, k} then loads the next group one tag early
+  and leaves tag k in the map for a later pass. Nothing is lost or repeated,
+  and in our patterns the burst takes the same number of cycles. Release
+  order is free, so no port check can see it.
+
+We also checked the new checks against hand-made faults in a scratch copy
+of the RTL: a stall threshold one level late and early (the ``rate`` case
+fails with 1,232 cycles for 1,035), a spare slot stuck at 0 and at 1
+(``claim``), a release drain slowed to every other cycle (the release burst
+fails with 4,094 cycles), and a set term of tag 746 in slot 1 (``releases``).
 
 Limits
 ------
@@ -306,4 +383,12 @@ Limits
   wrapping and the saturation of ``ERROR_COUNT`` are not exercised.
 * The 7-cycle write bound is seen only through its effect on later blocks,
   and no run measures how late a release comes.
+* Release throughput is bounded only for a full pending map (2,048 releases
+  in at most 2,052 cycles). With sparse maps the RTL gives 128 releases of
+  two tags per group in 190 cycles, and 64 releases of one tag per group in
+  125 cycles, about one every two cycles. The registered group summary
+  shows a group that was just emptied for one more cycle, which costs an
+  empty load. The interface sets no bound here, but the specification's
+  "one a cycle" does not hold for such maps. When headers close empty
+  primitives at one a cycle, the releases fall behind in the same way.
 * Scan is not exercised. ``scan_en`` and ``scan_in`` stay at 0.

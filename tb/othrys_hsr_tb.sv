@@ -104,6 +104,8 @@ module othrys_hsr_tb;
 
   // transfer statistics
   longint   accepted_records = 0;
+  longint   accept_cycles[$];
+  bit       log_accepts      = 1'b0;
   longint   accepted_blocks  = 0;
   longint   shade_records    = 0;
   longint   release_records  = 0;
@@ -272,6 +274,7 @@ module othrys_hsr_tb;
         window_end_ns = $realtime;
       end
       rast_taken    = 1'b1;
+      if (log_accepts) accept_cycles.push_back(cycle);
       last_activity = cycle;
     end else if (rast_valid && offered.window_start && !window_open) begin
       window_open     = 1'b1;
@@ -951,6 +954,351 @@ module othrys_hsr_tb;
     check_registers("register map");
   endtask
 
+  // A second model follows the records as the cases build them, so a probe
+  // can be made from the state that the records before it leave.
+  hsr_model shadow = new();
+
+  // A full pending map is sent at one release a cycle. The slack only
+  // covers the start of the burst.
+  localparam int RELEASE_SLACK = 4;
+
+  function automatic void send(logic [143:0] record, int gap = 0);
+    source.push(record, gap);
+    void'(shadow.accept(record));
+    shadow.shade_queue.delete();
+    shadow.release_queue.delete();
+  endfunction
+
+  function automatic void send_full_tile(header_t header);
+    send(header_record(header));
+    for (int index = 0; index < 64; index++) send(block_record(6'(index), 16'hFFFF, index == 63));
+  endfunction
+
+  function automatic header_t always_header(logic [9:0] tag, int depth = 9000);
+    header_t header = source.plane(default_header(tag), depth, 0, 0);
+    header.zfunc = FUNC_ALWAYS;
+    return header;
+  endfunction
+
+  // stencil read-back: one primitive per stored value, each passing only
+  // where the pixel holds exactly that value
+  function automatic int probe_stencil(int tag);
+    bit [15:0] masks [int][int];
+    header_t   header;
+    for (int index = 0; index < 64; index++)
+      for (int pixel = 0; pixel < 16; pixel++)
+        masks[shadow.stencil[16 * index + pixel]][index][pixel] = 1'b1;
+    foreach (masks[value]) begin
+      int remaining = masks[value].num();
+      header = always_header(10'(tag++));
+      header.zwrite = 1'b0;
+      header.sfunc  = FUNC_EQUAL;
+      header.sref   = 8'(value);
+      header.swmask = 8'h00;
+      send(header_record(header));
+      foreach (masks[value][index]) begin
+        remaining--;
+        send(block_record(6'(index), masks[value][index], remaining == 0));
+      end
+    end
+    return tag;
+  endfunction
+
+  // every stencil operation on the sfail, zfail and zpass paths of every lane
+  task automatic case_stencil_operations(int round);
+    hsr_random  values = new(seed + 100 * (round / 2));
+    logic [7:0] stored [64][16];
+    header_t    header;
+    int         tag = 0;
+
+    foreach (stored[index, pixel]) begin
+      stored[index][pixel] = 8'(values.next());
+      if (round % 2 == 1) stored[index][pixel] = ~stored[index][pixel];
+    end
+    send(tile_start(16'(1400 + round), 24'h800000, 8'h00));
+
+    // stored values, one bit per primitive
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      int blocks[$];
+      header = always_header(10'(tag++));
+      header.zwrite   = 1'b0;
+      header.tagwrite = 1'b0;
+      header.zpass    = SOP_REPLACE;
+      header.sref     = 8'hFF;
+      header.swmask   = 8'(1 << bit_index);
+      send(header_record(header));
+      for (int index = 0; index < 64; index++)
+        for (int pixel = 0; pixel < 16; pixel++)
+          if (stored[index][pixel][bit_index]) begin
+            blocks.push_back(index);
+            break;
+          end
+      foreach (blocks[position]) begin
+        logic [15:0] coverage = '0;
+        for (int pixel = 0; pixel < 16; pixel++) coverage[pixel] = stored[blocks[position]][pixel][bit_index];
+        send(block_record(6'(blocks[position]), coverage, position == blocks.size() - 1));
+      end
+    end
+
+    // one operation per block: path = index % 3, operation = index / 3
+    for (int index = 0; index < 64; index++) begin
+      int path = index % 3;
+      logic [2:0] operation = 3'((index / 3) % 8);
+      header = source.plane(default_header(10'(tag++)), 24'h800000, 0, 0);
+      header.zwrite   = source.rng.chance(50);
+      header.tagwrite = source.rng.chance(50);
+      header.sref     = 8'(source.rng.next());
+      header.swmask   = round < 2 || source.rng.chance(25) ? 8'hFF : 8'(source.rng.next());
+      header.sfail    = 3'(source.rng.range(0, 7));
+      header.zfail    = 3'(source.rng.range(0, 7));
+      header.zpass    = 3'(source.rng.range(0, 7));
+      case (path)
+        0: begin
+          header.sfunc = FUNC_NEVER;
+          header.sfail = operation;
+        end
+        1: begin
+          header.sfunc = FUNC_ALWAYS;
+          header.zfunc = source.rng.chance(50) ? FUNC_NEVER : FUNC_LESS;
+          header.c     = header.c + 32'd256;
+          header.zfail = operation;
+        end
+        default: begin
+          header.sfunc = FUNC_ALWAYS;
+          header.zfunc = source.rng.chance(50) ? FUNC_ALWAYS : FUNC_LESS;
+          header.c     = header.c - 32'd256;
+          header.zpass = operation;
+        end
+      endcase
+      // some blocks mix the three paths
+      if (round >= 2 && source.rng.chance(20)) begin
+        header.sfunc = 3'(source.rng.range(1, 6));
+        header.smask = 8'(source.rng.next());
+        header.zfunc = 3'(source.rng.range(1, 6));
+        header.a     = 24'(source.rng.range(-4096, 4096));
+        header.b     = 24'(source.rng.range(-4096, 4096));
+      end
+      send(header_record(header));
+      send(block_record(6'(index), round < 2 || source.rng.chance(60) ? 16'hFFFF : 16'(source.rng.next()), 1'b1));
+    end
+
+    void'(probe_stencil(tag));
+    send(frame_end());
+    drain($sformatf("stencil operations round %0d", round));
+  endtask
+
+  // old-tag grouping: pixels e and p of one old tag, with no pixel between
+  // them overwritten, for every pair; then random mixes of three owners
+  task automatic case_grouping(int round);
+    header_t header;
+    int      pair = 64 * round;
+    int      tag = 0;
+    send(tile_start(16'(1450 + round)));
+    for (int index = 0; index < 64; index++) begin
+      send(header_record(always_header(10'(tag++))));
+      send(block_record(6'(index), 16'hFFFF, 1'b1));
+      if (round >= 2) begin
+        send(header_record(always_header(10'(tag++))));
+        send(block_record(6'(index), 16'(source.rng.next()), 1'b1));
+        send(header_record(always_header(10'(tag++))));
+        send(block_record(6'(index), 16'(source.rng.next()), 1'b1));
+      end
+    end
+    send(header_record(always_header(10'(tag++))));
+    for (int index = 0; index < 64; index++) begin
+      logic [15:0] coverage = 16'(source.rng.next());
+      if (round < 2) begin
+        int first = 0;
+        int second = pair % 120;
+        while (second > 14 - first) begin
+          second -= 15 - first;
+          first++;
+        end
+        coverage = 16'((1 << first) | (1 << (first + 1 + second)));
+        pair++;
+      end
+      send(block_record(6'(index), coverage, index == 63), source.rng.chance(10) ? 1 : 0);
+    end
+    send_full_tile(always_header(10'(tag)));
+    send(frame_end());
+    drain($sformatf("grouping round %0d", round));
+  endtask
+
+  // counts of 256 to 1,024 pixels decremented back to back in one bank, so
+  // the counter forwards them from both of its later stages
+  task automatic case_large_counts(int bank, bit halves);
+    int tag = 4 + bank;
+    send(tile_start(16'(1460 + 2 * bank + int'(halves))));
+    if (!halves) begin
+      send_full_tile(always_header(10'(tag)));
+    end else begin
+      send(header_record(always_header(10'(tag))));
+      for (int index = 0; index < 32; index++) send(block_record(6'(index), 16'hFFFF, index == 31));
+      send(header_record(always_header(10'(tag + 4))));
+      for (int index = 32; index < 64; index++) send(block_record(6'(index), 16'hFFFF, index == 63));
+    end
+    send(header_record(always_header(10'(tag + 8))));
+    for (int step = 0; step < 64; step++) begin
+      int index = halves ? (step % 2) * 32 + step / 2 : step;
+      logic [15:0] coverage = source.rng.chance(50) ? 16'hFFFF : 16'(source.rng.next()) | 16'h0001;
+      send(block_record(6'(index), coverage, step == 63), source.rng.chance(15) ? source.rng.range(1, 3) : 0);
+    end
+    send_full_tile(always_header(10'(tag + 12)));
+    send(frame_end());
+    drain($sformatf("large counts bank %0d", bank));
+  endtask
+
+  // blocks that each overwrite 16 primitives of one bank fill the decrement
+  // queue, and headers behind them push at one entry a cycle
+  task automatic case_queue_fill(int round);
+    int bank = round % 4;
+    int tag;
+    send(tile_start(16'(1470 + round)));
+    for (int pixel = 0; pixel < 16; pixel++) begin
+      send(header_record(always_header(10'(4 * pixel + bank))));
+      for (int index = 0; index < 16; index++) send(block_record(6'(index), 16'(1 << pixel), index == 15));
+    end
+    tag = 64;
+    if (round == 0) begin
+      send(header_record(always_header(10'(tag++), 100)));
+      for (int index = 0; index < 16; index++) send(block_record(6'(index), 16'hFFFF, index == 15));
+    end else begin
+      for (int index = 0; index < 16; index++) begin
+        int empty = round == 1 ? 20 : source.rng.range(0, 12);
+        send(header_record(always_header(10'(tag++), 100)));
+        send(block_record(6'(index), 16'hFFFF, round == 3 && source.rng.chance(50)));
+        for (int count = 0; count < empty; count++) send(header_record(default_header(10'(tag++))));
+      end
+    end
+    send(frame_end());
+    drain($sformatf("queue fill round %0d", round));
+  endtask
+
+  // releases of every tag of both slots, first one at a time, then all at
+  // once behind a stalled release port
+  task automatic case_release_map(bit held);
+    int     expected = 2048;
+    longint released;
+    longint start;
+    rel_hold = held;
+    for (int tile = 0; tile < 2; tile++) begin
+      send(tile_start(16'(1480 + 2 * int'(held) + tile)));
+      for (int tag = 0; tag < 1024; tag++) send(header_record(default_header(10'(tag))));
+    end
+    send(frame_end());
+    if (!held) begin
+      drain("release map, one at a time");
+      return;
+    end
+    while (source.queue.size() > 0 || rast_valid) @(negedge clk);
+    wait_cycles(60);
+    released = release_records;
+    start  = cycle;
+    rel_hold = 1'b0;
+    while (release_records - released < expected && cycle - start < 4 * expected) @(negedge clk);
+    $display("release map: %0d releases in %0d cycles after rel_ready rose", release_records - released, cycle - start);
+    $display("FIGURE release_burst_cycles %0d", cycle - start);
+    if (cycle - start > expected + RELEASE_SLACK)
+      fail($sformatf("%0d pending releases took %0d cycles, more than one a cycle plus %0d",
+                     expected, cycle - start, RELEASE_SLACK));
+    drain("release map, all at once");
+  endtask
+
+  // sparse pending maps behind a stalled release port; only the tags that
+  // are sent are released, so the pattern decides the map
+  task automatic case_release_pattern(int pattern);
+    int     expected = 0;
+    longint released;
+    longint start;
+    rel_hold = 1'b1;
+    for (int tile = 0; tile < 2; tile++) begin
+      int second [32];
+      foreach (second[group]) second[group] = source.rng.range(2, 31);
+      send(tile_start(16'(1486 + 4 * pattern + tile)));
+      for (int tag = 0; tag < 1024; tag++) begin
+        int position = tag % 32;
+        bit pick;
+        case (pattern)
+          0:       pick = position == 1 || position == second[tag / 32];
+          1:       pick = position == 0 || position == 1;
+          2:       pick = source.rng.chance(12);
+          default: pick = position == second[tag / 32];
+        endcase
+        if (pick) begin
+          send(header_record(default_header(10'(tag))));
+          expected++;
+        end
+      end
+    end
+    send(frame_end());
+    while (source.queue.size() > 0 || rast_valid) @(negedge clk);
+    wait_cycles(60);
+    released = release_records;
+    start  = cycle;
+    rel_hold = 1'b0;
+    while (release_records - released < expected && cycle - start < 4 * expected) @(negedge clk);
+    $display("release pattern %0d: %0d releases in %0d cycles after rel_ready rose", pattern, release_records - released, cycle - start);
+    drain($sformatf("release pattern %0d", pattern));
+  endtask
+
+  // Layers of full-tile primitives meet every condition of the throughput
+  // rule, so the port takes each record in its first possible cycle.
+  task automatic case_rate();
+    int     blocks = 0;
+    int     records;
+    longint expected;
+    for (int tile = 0; tile < 2; tile++) begin
+      send(tile_start(16'(1520 + tile)));
+      for (int layer = 0; layer < 4; layer++) send_full_tile(source.plane(default_header(10'(layer)), 9000 - 1000 * layer, 0, 0));
+    end
+    send(frame_end());
+    foreach (source.queue[position])
+      if (source.queue[position].record[REC_TYPE_HI:REC_TYPE_LO] == REC_BLOCK) blocks++;
+    records  = source.queue.size();
+    expected = records - blocks + blocks * (16 / lanes);
+    mark_window();
+    drain("rate");
+    $display("rate: %0d records in %0d cycles, expected %0d", records, window_last - window_first + 1, expected);
+    if (window_last - window_first + 1 != expected)
+      fail($sformatf("rate: %0d cycles for records that need %0d", window_last - window_first + 1, expected));
+  endtask
+
+  // a tile-start right behind one that took the last free slot must wait in
+  // the input register, and nothing passes it
+  task automatic case_slot_claim(int variant);
+    longint taken;
+    header_t header;
+    shd_hold = 1'b1;
+    accept_cycles.delete();
+    log_accepts = 1'b1;
+    send(tile_start(16'(1490 + 4 * variant)));
+    if (variant >= 1) begin
+      send(header_record(always_header(10'd1)));
+      send(block_record(6'(variant), 16'hFFFF, 1'b1));
+    end
+    send(tile_start(16'(1491 + 4 * variant)));
+    if (variant == 2) send(frame_end());
+    taken = accepted_records + source.queue.size();
+    send(tile_start(16'(1492 + 4 * variant)));
+    header = always_header(10'd2);
+    send(header_record(header));
+    send(block_record(6'd0, 16'h00FF, 1'b1));
+    send(tile_start(16'(1493 + 4 * variant)));
+    wait_cycles(150);
+    if (accepted_records != taken + 1)
+      fail($sformatf("slot claim %0d: %0d records accepted while both slots were busy, expected %0d",
+                     variant, accepted_records, taken + 1));
+    // From idle the first two tile-starts find a free slot each, so the
+    // port takes all three in consecutive cycles.
+    if (variant == 0 && (accept_cycles.size() < 3 || accept_cycles[2] - accept_cycles[0] != 2))
+      fail($sformatf("slot claim: three tile-starts from idle took %0d cycles, expected 3",
+                     accept_cycles.size() < 3 ? -1 : accept_cycles[2] - accept_cycles[0] + 1));
+    log_accepts = 1'b0;
+    shd_hold = 1'b0;
+    send(frame_end());
+    drain($sformatf("slot claim %0d", variant));
+  endtask
+
   task automatic test_directed();
     string only = "";
     void'($value$plusargs("case=%s", only));
@@ -964,6 +1312,25 @@ module othrys_hsr_tb;
     if (only == "" || only == "errors") case_error_records();
     if (only == "" || only == "empty") case_empty_tiles();
     if (only == "" || only == "registers") case_registers();
+    if (only == "" || only == "rate") case_rate();
+    if (only == "" || only == "claim")
+      for (int variant = 0; variant < 3; variant++) case_slot_claim(variant);
+    if (only == "" || only == "operations")
+      for (int round = 0; round < 4; round++) case_stencil_operations(round);
+    if (only == "" || only == "grouping")
+      for (int round = 0; round < 3; round++) case_grouping(round);
+    if (only == "" || only == "large")
+      for (int bank = 0; bank < 4; bank++) begin
+        case_large_counts(bank, 1'b0);
+        case_large_counts(bank, 1'b1);
+      end
+    if (only == "" || only == "queue")
+      for (int round = 0; round < 4; round++) case_queue_fill(round);
+    if (only == "" || only == "releases") begin
+      case_release_map(1'b0);
+      case_release_map(1'b1);
+      for (int pattern = 0; pattern < 4; pattern++) case_release_pattern(pattern);
+    end
     check_registers("directed");
   endtask
 
