@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any RTL was written,
-by working concrete cases through it. A second reading of the plan later
-added R15 to R18. Each row gives the failing case as it stood in the plan,
-the fix that the design now carries, and the test or run that covers it.
-Test names are the bench runs of the verification plan (``+test=NAME``).
+The plan was read against the requirements before any RTL was written, and
+concrete cases were worked through it by reading and arithmetic. A second
+reading of the plan later added R15 to R18. Each row gives the failing case
+as it stood in the plan, the fix that the design now carries, and the test
+or run that covers it. Test names are the bench runs of the verification
+plan (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1

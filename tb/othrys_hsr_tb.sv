@@ -476,7 +476,7 @@ module othrys_hsr_tb;
     presetn = 1'b1;
   endtask
 
-  // record helpers
+  // record builders
 
   task automatic mark_window();
     source.queue[0].window_start = 1'b1;
