@@ -73,6 +73,22 @@ module hsr_decrement_queue #(
   logic [3:0]                   work_left;
   logic                         pop;
 
+  logic [WIDTH-1:0]             head_next;
+  logic                         next_slot;
+  logic [15:0]                  next_first;
+  logic [15:0][9:0]             next_tag;
+  logic [15:0][4:0]             next_count;
+  logic                         next_close;
+  logic [9:0]                   next_close_tag;
+  logic [10:0]                  next_close_count;
+  logic [3:0][16:0]             next_work;
+  logic [3:0][16:0]             next_below;
+  logic [3:0][16:0]             rest;
+  logic [3:0][16:0]             rest_below;
+  logic [3:0]                   next_multiple;
+  logic [3:0]                   rest_multiple;
+  logic                         pop_next;
+
   // The head entry has a register of its own, so the banks work from flops
   // and the storage read mux is not in the pop loop. The other DEPTH - 1
   // entries form a FIFO behind it.
@@ -90,8 +106,10 @@ module hsr_decrement_queue #(
     .gated_clk   (head_clk)
   );
 
+  assign head_next = stored ? entry[read_pointer] : push_entry;
+
   always_ff @(posedge head_clk) begin
-    head <= stored ? entry[read_pointer] : push_entry;
+    head <= head_next;
   end
 
   for (genvar index = 0; index < DEPTH - 1; index++) begin : g_entry
@@ -181,7 +199,54 @@ module hsr_decrement_queue #(
     end
   end
 
-  assign pop = head_valid && !(|work_left);
+  // Pop a cycle ahead
+  // The head leaves once every bank is down to its last update. The banks
+  // never stall, so that cycle is known one cycle early: the head then has
+  // at most two updates left in each bank, or the entry being loaded has at
+  // most one. A registered pop keeps the gate enables of the head and the
+  // entries off the bank logic.
+  assign {next_slot, next_first, next_tag, next_count, next_close, next_close_tag, next_close_count} = head_next;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 16; index++) begin
+        next_work[bank][index] = next_first[index] && (next_tag[index][1:0] == bank[1:0]);
+      end
+      next_work[bank][16] = next_close && (next_close_tag[1:0] == bank[1:0]);
+      rest[bank] = work[bank] & ~pick[bank];
+      next_below[bank] = next_work[bank] << 1;
+      rest_below[bank] = rest[bank] << 1;
+      for (int shift = 1; shift < 17; shift = shift * 2) begin
+        next_below[bank] = next_below[bank] | (next_below[bank] << shift);
+        rest_below[bank] = rest_below[bank] | (rest_below[bank] << shift);
+      end
+      next_multiple[bank] = |(next_work[bank] & next_below[bank]);
+      rest_multiple[bank] = |(rest[bank] & rest_below[bank]);
+    end
+  end
+
+  always_comb begin
+    pop_next = 1'b0;
+    if (head_load) begin
+      pop_next = !(|next_multiple);
+    end else if (head_valid && !pop) begin
+      pop_next = !(|rest_multiple);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pop <= 1'b0;
+    end else begin
+      pop <= pop_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (pop == (head_valid && !(|work_left)));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
