@@ -30,7 +30,8 @@ RUN_TIME = env time -f 'Elapsed %e s, peak memory %M KB'
 
 .DELETE_ON_ERROR:
 .PHONY: ci synth floorplan tapcell scan_swap pdn global_place scan_stitch \
-  repair_design repair_timing detail_place place ci-flow checks clean FORCE
+  repair_design repair_timing detail_place place cts cts_repair shift_hold \
+  global_route fill detail_route final route ci-flow checks signoff clean FORCE
 
 # A stage restarts when the content of its inputs changes. Each stamp holds
 # the hashes of the stage's inputs and is rewritten only when they differ,
@@ -82,8 +83,31 @@ $(eval $(call stage,repair_design,4_2_scan_stitch,4_3_repair_design))
 $(eval $(call stage,repair_timing,4_3_repair_design,4_4_repair_timing))
 $(eval $(call stage,detail_place,4_4_repair_timing,4_5_detail_place))
 
+# Stages after the tree read their corners through corners.tcl
+define tree_stage
+$(STAMPS)/$(1): $(BUILD)/$(2).odb FORCE
+	$$(call stamp,$(BUILD)/$(2).odb $(PROJECT_DIR)/flow/$(1).tcl $(PROJECT_DIR)/flow/corners.tcl $(COMMON))
+
+$(BUILD)/$(3).odb: $(STAMPS)/$(1)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	set -o pipefail; $(RUN_TIME) $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit \
+	  $(PROJECT_DIR)/flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(3).log
+
+$(1): $(BUILD)/$(3).odb
+endef
+
+$(eval $(call tree_stage,cts,4_5_detail_place,5_1_cts))
+$(eval $(call tree_stage,cts_repair,5_1_cts,5_2_cts_repair))
+$(eval $(call tree_stage,shift_hold,5_2_cts_repair,5_3_shift_hold))
+$(eval $(call tree_stage,global_route,5_3_shift_hold,6_1_global_route))
+$(eval $(call stage,fill,6_1_global_route,6_2_fill))
+$(eval $(call stage,detail_route,6_2_fill,6_3_detail_route))
+$(eval $(call stage,final,6_3_detail_route,6_final))
+
 floorplan: $(BUILD)/2_1_floorplan.odb
 place: $(BUILD)/4_5_detail_place.odb
+route: $(BUILD)/6_3_detail_route.odb
+final: $(BUILD)/6_final.odb
 
 CHECK = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
@@ -103,6 +127,10 @@ checks: $(BUILD)/4_5_detail_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# Full sign-off from a clean build, with the project's own checks
+signoff:
+	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh
 
 # CI: the README's test command
 ci:

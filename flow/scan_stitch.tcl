@@ -85,6 +85,10 @@ for {set chain 0} {$chain < 15} {incr chain} {
 lappend chains [strip_order $pclk_flops]
 
 # Stitching
+# The chain list gives every chain's flops from scan_in to scan_out. Each
+# SDFH stage inverts, so a chain of odd length inverts its pattern.
+file mkdir $build/reports
+set chain_list [open $build/reports/scan_chains.txt w]
 for {set chain 0} {$chain < 16} {incr chain} {
   set flops [lindex $chains $chain]
   set index [expr {[llength $flops] - 1}]
@@ -121,7 +125,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
     [$block findBTerm "scan_out\[$chain\]"] connect $previous
   }
   puts "scan_stitch: chain $chain has [llength $flops] flops, ends at [[lindex $flops end] getName]"
+  puts $chain_list "chain $chain [lindex {clk pclk} [expr {$chain == 15}]] [llength $flops]"
+  foreach inst $flops {
+    puts $chain_list "  [$inst getName]"
+  }
 }
+close $chain_list
 
 # Ties left without a load
 foreach inst [$block getInsts] {

@@ -1,0 +1,43 @@
+# Session setup for the stages after the clock tree
+
+source $::env(PROJECT_DIR)/flow/common.tcl
+
+# Corners are SS, TT or FF, and a session with more than one defines them by
+# those names. Parasitics are estimated before the SDC is read, because its
+# port budgets count from the registers' mean clock arrival once the tree is
+# built.
+proc load_corners {input corners {parasitics placement}} {
+  global build project platform
+  set ::clock_tree_built 1
+  source $platform/liberty_suppressions.tcl
+  set corner_option {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set corner_option [list -corner $corner]
+    }
+    foreach vt {LVT SLVT} {
+      foreach group {AO INVBUF OA SIMPLE SEQ} {
+        read_liberty {*}$corner_option [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*] 0]
+      }
+    }
+    read_liberty {*}$corner_option $platform/lib/NLDM/fakeregfile_64x64.lib
+  }
+  if {[file extension $input] eq ".odb"} {
+    read_db $input
+  } else {
+    read_db $build/$input.odb
+  }
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  if {$parasitics eq "placement"} {
+    estimate_parasitics -placement
+  } else {
+    read_guides $build/$parasitics.guide
+    estimate_parasitics -global_routing
+  }
+  read_sdc $project/flow/othrys_hsr.sdc
+  set_dont_use [get_lib_cells $::env(DONT_USE)]
+}

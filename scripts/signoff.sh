@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Full sign-off: the layout from a clean build, the sign-off command, then
+# the project's own checks on the routed design. Keeps going after a failure.
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+jobs="${NUM_CORES:-8}"
+build=build/othrys_hsr
+logs=build/signoff_logs
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name="$1"
+  shift
+  echo "signoff: step $name: $*"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "signoff: step $name passed"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "signoff: step $name FAILED"
+  fi
+  tail -n 15 "$logs/$name.log"
+}
+
+check() {
+  ODB="$2" openroad -no_init -no_splash -threads "$jobs" -exit "scripts/$1.tcl"
+}
+
+# Layout
+if ! make final NUM_CORES="$jobs" > "$logs/layout.log" 2>&1; then
+  tail -n 30 "$logs/layout.log"
+  echo "signoff: the layout did not build"
+  exit 1
+fi
+
+# Sign-off command
+step signoff signoff run signoff/othrys_hsr.toml -j "$jobs" --out build/signoff/othrys_hsr
+
+# Own checks
+step scan_shift env NETLIST="$build/6_final.v" CHAINS="$build/reports/scan_chains.txt" bash scripts/scan_shift.sh
+step four_state env NETLIST="$build/1_synth.v" bash scripts/four_state.sh
+for corner in SS TT FF; do
+  step "clock_$corner" env CORNER="$corner" ODB="$build/6_final.odb" openroad -no_init -no_splash -threads "$jobs" -exit scripts/check_clock.tcl
+done
+step floorplan check check_floorplan "$build/6_final.odb"
+step vt_share check vt_share "$build/6_final.odb"
+step cell_count check cell_count "$build/6_final.odb"
+
+echo "signoff: failed steps:${failures:- none}"
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
