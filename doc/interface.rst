@@ -310,8 +310,9 @@ After reset no tile is open. An APB access to a core register that meets a
 core reset ends with ``apb_pslverr`` set, and a write then has no effect, or
 has taken effect before the reset.
 
-``presetn`` clears the APB side. The core keeps running and keeps its
-registers. A write whose access is cut by ``presetn`` may or may not take
+``presetn`` clears the APB side, with ``apb_pready`` and ``apb_pslverr`` low
+from the third ``pclk`` edge after the pin falls until the next access. The
+core keeps running and keeps its registers. A write whose access is cut by ``presetn`` may or may not take
 effect. A core register access is never performed twice, and never performed
 from an access that had already ended before the reset.
 

@@ -166,7 +166,16 @@ module hsr_apb_regs #(
 
   always_ff @(posedge response_clk) begin
     apb_prdata <= response_data;
-    apb_pslverr <= response_error;
+  end
+
+  // The error flag is a control output, so it has a reset and stays off the
+  // gated clock, which does not run during reset.
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      apb_pslverr <= 1'b0;
+    end else if (response_load) begin
+      apb_pslverr <= response_error;
+    end
   end
 
   assign apb_pready = (state == RESPOND);
