@@ -31,7 +31,7 @@ RUN_TIME = env time -f 'Elapsed %e s, peak memory %M KB'
 .DELETE_ON_ERROR:
 .PHONY: ci synth floorplan tapcell scan_swap pdn global_place scan_stitch \
   repair_design repair_timing detail_place place cts cts_repair shift_hold \
-  global_route fill detail_route final route ci-flow checks signoff clean FORCE
+  global_route fill detail_route final route ci-flow checks signoff scan-shift four-state clean FORCE
 
 # A stage restarts when the content of its inputs changes. Each stamp holds
 # the hashes of the stage's inputs and is rewritten only when they differ,
@@ -127,6 +127,14 @@ checks: $(BUILD)/4_5_detail_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# Gate-level simulations: the scan shift through every chain of the final
+# netlist, and the four-state reset run of the synthesized one
+scan-shift: $(BUILD)/6_final.odb
+	BUILD=$(BUILD) bash scripts/scan_shift.sh $(BUILD)/6_final.v
+
+four-state: $(BUILD)/1_synth.odb
+	BUILD=$(BUILD) bash scripts/four_state.sh $(BUILD)/1_synth.v
 
 # Full sign-off from a clean build, with the project's own checks
 signoff:

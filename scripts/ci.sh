@@ -31,6 +31,11 @@ step function signoff run signoff/othrys_hsr.toml --only lock,design,bench,cover
 # Synthesis through global placement and scan stitching, with the flow's checks
 step flow make ci-flow NUM_CORES="$jobs"
 
+# Gate-level runs: reset in four states, and a shift through every chain of
+# the stitched database
+step four_state bash scripts/four_state.sh build/othrys_hsr/1_synth.v
+step scan_shift bash scripts/scan_shift.sh build/othrys_hsr/4_2_scan_stitch.odb
+
 # Constraints and taps on the placed database
 step early signoff run signoff/othrys_hsr.toml --early build/othrys_hsr/4_2_scan_stitch.odb -j "$jobs" --out build/signoff/ci_early
 

@@ -42,10 +42,10 @@ fi
 step signoff signoff run signoff/othrys_hsr.toml -j "$jobs" --out build/signoff/othrys_hsr
 
 # Own checks
-step scan_shift env NETLIST="$build/6_final.v" CHAINS="$build/reports/scan_chains.txt" bash scripts/scan_shift.sh
-step four_state env NETLIST="$build/1_synth.v" bash scripts/four_state.sh
+step scan_shift bash scripts/scan_shift.sh "$build/6_final.v"
+step four_state bash scripts/four_state.sh "$build/1_synth.v"
 for corner in SS TT FF; do
-  step "clock_$corner" env CORNER="$corner" ODB="$build/6_final.odb" openroad -no_init -no_splash -threads "$jobs" -exit scripts/check_clock.tcl
+  step "clock_$corner" env CORNER="$corner" ODB="$build/6_final.odb" SPEF="$build/6_final.spef" openroad -no_init -no_splash -threads "$jobs" -exit scripts/check_clock.tcl
 done
 step floorplan check check_floorplan "$build/6_final.odb"
 step vt_share check vt_share "$build/6_final.odb"
