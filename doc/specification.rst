@@ -174,6 +174,42 @@ integrated clock gate) sit on every pipeline stage's registers, enabled by
 that stage's valid, and on the header and write-data registers. ``scan_en``
 drives their test enable, so every gate is open while shifting.
 
+Clock tree
+----------
+
+The clock tree is built after detailed placement in three steps.
+
+First every clock gate that drives more than 16 registers is split into
+clones of at most 16, grouped by place, with the enable and test enable
+shared. A gate sits ahead of its registers by the depth of its own subtree,
+and its enable path loses exactly that time. On the first tree the queue and
+header gates sat 150 ps to 200 ps into the tree while their registers sat at
+340 ps, and their enables missed setup by up to 240 ps. A clone drives its
+registers without a subtree of its own.
+
+Then the register tree is built for ``clk`` and ``pclk`` from BUFx4, BUFx8
+and BUFx12 cells, with the wire estimate set to M5 (about 19 ohm/um rather
+than the platform's 51). The register files are disconnected while the tree
+is built.
+
+Last, the register files get a branch of their own: a root buffer by the
+``clk`` pin, one buffer in the middle of each macro row and one at each
+macro's clock pins. The two clock pins of a macro load 50 fF, so every
+stage is a BUFx12. Delay buffers go in front of the root until the macros
+are clocked about 60 ps ahead of the flops' mean arrival at SS. The register
+file needs 50 ps of hold on every input, and this lead covers it, so the
+roughly 2,500 macro inputs need no hold buffers. The read data gains the
+same time, and the write side loses it on paths that are short. Built from
+buffers, the lead shrinks with the buffers' delay at the fast corner. The
+project's clock check measures it at each corner against the flops that
+drive each macro.
+
+Hold is repaired after the tree at SS and FF together, in the functional
+mode and then in the shift mode, where ``scan_en`` is free. Most hold
+endpoints are the scan chains' SI pins, whose neighbour drives them through
+a short wire. HB delay cells are allowed for hold only, since one of them
+replaces two or three buffers on such a link.
+
 Floorplan
 ---------
 

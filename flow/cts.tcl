@@ -19,6 +19,65 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock gate clones
+# A gate sits as far ahead of its registers as its own subtree is deep, and
+# its enable loses that much time. Each gate is split by place into clones
+# of at most 16 registers, which a clone drives without a subtree.
+set gate_limit 16
+foreach gate [$block getInsts] {
+  set master [$gate getMaster]
+  if {![string match ICG* [$master getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set groups [expr {([llength $sinks] + $gate_limit - 1) / $gate_limit}]
+  if {$groups < 2} {
+    continue
+  }
+  set columns [expr {int(ceil(sqrt($groups)))}]
+  set per_column [expr {int(ceil([llength $sinks] / double($columns)))}]
+  set sinks [lsort -real -index 1 $sinks]
+  set clusters {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set strip [lsort -real -index 2 [lrange $sinks [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
+    for {set first 0} {$first < [llength $strip]} {incr first $gate_limit} {
+      lappend clusters [lrange $strip $first [expr {$first + $gate_limit - 1}]]
+    }
+  }
+  set index 0
+  foreach cluster $clusters {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 1}]] / [llength $cluster]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 2}]] / [llength $cluster]}]
+    if {$index == 0} {
+      set clone $gate
+    } else {
+      set clone [odb::dbInst_create $block $master "[$gate getName]_clone$index"]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set clone_net [odb::dbNet_create $block "[$gated_net getName]_clone$index"]
+      $clone_net setSigType CLOCK
+      [$clone findITerm GCLK] connect $clone_net
+      foreach sink $cluster {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+    }
+    $clone setLocation [expr {int($x)}] [expr {int($y)}]
+    $clone setPlacementStatus PLACED
+    incr index
+  }
+}
+detailed_placement
+
 # Register tree
 # The platform's clock wire is 51 ohm/um, while the tree is routed on M5 and
 # above at about 19.
@@ -30,9 +89,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 # Macro branch
 # Each register file gets a buffer at its clock pins, each macro row a buffer
 # in its middle, and both rows one root by the clock pin. Every macro sees
-# the same three stages, so the branch is balanced by construction.
+# the same three stages, so the branch is balanced by construction. The two
+# clock pins of a register file load 50 fF, so even its leaf is a BUFx12.
 set buffer_masters [dict create \
-  leaf [$db findMaster BUFx4_ASAP7_75t_L] \
+  leaf [$db findMaster BUFx12_ASAP7_75t_L] \
   row [$db findMaster BUFx12_ASAP7_75t_L] \
   root [$db findMaster BUFx12_ASAP7_75t_L]]
 proc add_buffer {kind name x y input} {
@@ -83,6 +143,78 @@ foreach row {north south} {
       [$inst findITerm $name] connect $leaf_net
     }
   }
+}
+detailed_placement
+
+# Gated branches
+# The tree builder leaves some clones' registers up to 80 ps ahead of the
+# ungated ones, and those paths start from ungated valid flops. Delay buffers
+# in front of an early clone's clock pin bring its registers to the mean,
+# and the clone's enable gains the same time.
+set_propagated_clock [all_clocks]
+proc pin_key {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc gate_sinks {net} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend sinks {*}[gate_sinks [[$inst findITerm Y] getNet]]
+    } else {
+      lappend sinks [pin_key $iterm]
+    }
+  }
+  return $sinks
+}
+set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+set delay_count 0
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set flops [mean_clock_arrival clk]
+  set latency {}
+  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == CLK"] {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict exists $arrivals clk]} {
+      dict set latency [pin_key [sta::sta_to_db_pin $pin]] [sta::time_sta_ui [lindex [dict get $arrivals clk] 1]]
+    }
+  }
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set times {}
+    foreach key [gate_sinks [[$gate findITerm GCLK] getNet]] {
+      if {[dict exists $latency $key]} {
+        lappend times [dict get $latency $key]
+      }
+    }
+    if {![llength $times]} {
+      continue
+    }
+    set early [expr {$flops - [tcl::mathop::+ {*}$times] / [llength $times]}]
+    set stages [expr {int(round(($early - 5.0) / 22.0))}]
+    lassign [[$gate findITerm CLK] getAvgXY] found x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set input [[$gate findITerm CLK] getNet]
+      set buffer [odb::dbInst_create $block $delay_master clk_gate_delay_[incr delay_count]]
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block clk_gate_delay_${delay_count}_clk]
+      $output setSigType CLOCK
+      [$gate findITerm CLK] disconnect
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      [$gate findITerm CLK] connect $output
+    }
+  }
+  puts [format "cts: round %d, flops at %.1f ps, %d gate delay buffers" $round $flops $delay_count]
 }
 detailed_placement
 

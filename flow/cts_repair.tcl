@@ -1,6 +1,9 @@
 source $::env(PROJECT_DIR)/flow/corners.tcl
 load_corners 5_1_cts {SS FF}
 
+# Electrical repair first, since the gate clones' enables fan out unbuffered
+repair_design
+
 # Setup at SS, hold at both corners
 # The hold margin covers the change from estimated to extracted parasitics.
 repair_timing -setup -repair_tns 100

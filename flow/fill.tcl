@@ -3,8 +3,15 @@ load_stage 6_1_global_route
 
 # Fill goes in before detailed routing, so that the router sees the decap
 # cells and no wire has to move for them.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
-  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+# Each gap takes fill of its neighbours' implant, so both Vt flavours are
+# offered.
+filler_placement $fillers
 check_placement -verbose
 
 save_stage 6_2_fill

@@ -22,3 +22,11 @@ exec klayout -zz -rd design_name=othrys_hsr -rd in_def=$build/6_final.def \
   -rd "in_files=$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds" \
   -rd seal_file= -rd out_file=$build/6_final.gds -rd tech_file=$objects/klayout.lyt \
   -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+# Parasitics and abstract for hand-off
+# The database and DEF are written first, because extraction drops the
+# router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+write_abstract_lef $build/6_final.lef

@@ -3,7 +3,9 @@
 // each of a and b, picked by the index bits), reduced by carry-save adders to a
 // sum and a carry in the first stage. In the second stage each lane adds its pixel
 // offset, which holds the rounding constant, and shifts and clamps the result to 24
-// bits. With 8 lanes a lane takes pixel 2 m in the second stage and 2 m + 1 in the third.
+// bits. With 8 lanes a lane takes pixel 2 m in the second stage and 2 m + 1 in the
+// third. Pixel 2 m + 1 lies one step right of pixel 2 m, so for it the base registers
+// take the base plus 2 a, and the lane adds the offset of pixel 2 m both times.
 module hsr_interp #(
   parameter int LANES = 16
 ) (
@@ -86,18 +88,6 @@ module hsr_interp #(
   logic [WIDTH-1:0] base_sum;
   logic [WIDTH-1:0] base_carry;
 
-  hsr_clock_gate u_base_gate (
-    .clk         (clk),
-    .enable      (issue_block),
-    .test_enable (scan_en),
-    .gated_clk   (base_clk)
-  );
-
-  always_ff @(posedge base_clk) begin
-    base_sum <= base_sum_next;
-    base_carry <= base_carry_next;
-  end
-
   // Values from 2^24 up clamp to the top, negative ones to 0.
   function automatic logic [23:0] clamp_depth(input logic [WIDTH-1:0] total);
     logic [23:0] depth;
@@ -120,6 +110,18 @@ module hsr_interp #(
 
     assign depth_enable = stage1_block;
 
+    hsr_clock_gate u_base_gate (
+      .clk         (clk),
+      .enable      (issue_block),
+      .test_enable (scan_en),
+      .gated_clk   (base_clk)
+    );
+
+    always_ff @(posedge base_clk) begin
+      base_sum <= base_sum_next;
+      base_carry <= base_carry_next;
+    end
+
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       logic [WIDTH-1:0] offset_wide;
       logic [WIDTH-1:0] total;
@@ -134,13 +136,54 @@ module hsr_interp #(
     // stage1_block: pixel 2 m, stage2_block: pixel 2 m + 1
     assign depth_enable = stage1_block | stage2_block;
 
+    // The offsets of pixels 2 m and 2 m + 1 differ by exactly 2 a, and both
+    // fit in 28 bits, so adding 2 a to the base gives the same sum as the
+    // offset of pixel 2 m + 1. The next base is taken at issue, and loaded
+    // while pixel 2 m is in the lanes, so no select reaches the lane adders.
+    logic             next_clk;
+    logic [WIDTH-1:0] next_sum;
+    logic [WIDTH-1:0] next_carry;
+    logic [WIDTH-1:0] step_sum;
+    logic [WIDTH-1:0] step_carry;
+
+    assign step_sum = csa_sum(base_sum_next, base_carry_next, a_wide << 1);
+    assign step_carry = csa_carry(base_sum_next, base_carry_next, a_wide << 1);
+
+    hsr_clock_gate u_next_gate (
+      .clk         (clk),
+      .enable      (issue_block),
+      .test_enable (scan_en),
+      .gated_clk   (next_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
+      next_sum <= step_sum;
+      next_carry <= step_carry;
+    end
+
+    hsr_clock_gate u_base_gate (
+      .clk         (clk),
+      .enable      (issue_block | stage1_block),
+      .test_enable (scan_en),
+      .gated_clk   (base_clk)
+    );
+
+    always_ff @(posedge base_clk) begin
+      base_sum <= issue_block ? base_sum_next : next_sum;
+      base_carry <= issue_block ? base_carry_next : next_carry;
+    end
+
+    // Blocks are at least two cycles apart with 8 lanes, so a new base never
+    // meets the step of the block before it.
+    always_ff @(posedge clk) begin
+      assert (!(issue_block && stage1_block));
+    end
+
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      logic [27:0]      offset;
       logic [WIDTH-1:0] offset_wide;
       logic [WIDTH-1:0] total;
 
-      assign offset = stage2_block ? pixel_offset[2 * lane + 1] : pixel_offset[2 * lane];
-      assign offset_wide = {{(WIDTH - 28){offset[27]}}, offset};
+      assign offset_wide = {{(WIDTH - 28){pixel_offset[2 * lane][27]}}, pixel_offset[2 * lane]};
       assign total = csa_sum(base_sum, base_carry, offset_wide) + csa_carry(base_sum, base_carry, offset_wide);
       assign depth_next[lane] = clamp_depth(total);
     end
