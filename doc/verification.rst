@@ -367,6 +367,54 @@ fails with 1,232 cycles for 1,035), a spare slot stuck at 0 and at 1
 (``claim``), a release drain slowed to every other cycle (the release burst
 fails with 4,094 cycles), and a set term of tag 746 in slot 1 (``releases``).
 
+Gate-level and layout checks
+----------------------------
+
+Three checks of the project's own cover what the sign-off command does not
+trace. Each ends with one verdict line and exits non-zero on a miss, on a
+missing input or on a tool error.
+
+=======================  ===========================================================
+check                    what must hold
+=======================  ===========================================================
+``scan_shift.sh``        With ``scan_en`` high, a pseudo-random pattern shifted in
+                         at ``scan_in[N]`` leaves ``scan_out[N]`` exactly LENGTH
+                         cycles later, inverted when LENGTH is odd, for all 16
+                         chains, with the lengths of the stitch stage's chain
+                         list. With one clock stopped, its chains must hold.
+                         Verilator, two-state, models made from the Liberty
+                         files.
+``four_state.sh``        With every flop and macro word unknown at start,
+                         ``rast_ready``, ``shd_valid``, ``rel_valid``,
+                         ``apb_pready`` and ``apb_pslverr`` are known after the
+                         resets and take their reset values. Icarus, four-state,
+                         on the synthesized netlist.
+``check_clock.tcl``      At one corner: insertion spread of the ``clk``
+                         registers at most 80 ps at SS, every register file
+                         clocked 30 ps to 100 ps ahead of the flops that drive
+                         it at SS and at least 15 ps ahead at FF, clock-pin
+                         transition at most 60 ps at TT.
+=======================  ===========================================================
+
+Each was seen to fail on a bad input:
+
+* ``scan_shift.sh`` on netlists with one chain's SI pin moved to its own D
+  net (broken), an inverter in front of an SI pin (wrong polarity), one flop
+  skipped (wrong length) and one flop clocked by ``pclk`` (fails with
+  ``clk`` alone), and on a chain list with an unparsed line.
+  ``scripts/scan_shift_bad_netlist.py`` makes the first two.
+* ``four_state.sh`` on netlists with the reset term of the ``rast_ready``
+  or the ``shd_valid`` flop removed (``scripts/four_state_bad_netlist.py``).
+  On the first synthesized netlist it found ``apb_pslverr`` unknown after
+  ``presetn`` with the bus idle, which the RTL then fixed.
+* ``check_clock.tcl`` on the placed database without a tree, on copies of a
+  tree with one register file moved behind four buffers, onto a register
+  leaf and behind a clock gate, with one clock pin unconnected, and with a
+  parasitics file that lacks the clock nets.
+
+CI runs the first two on the stitched database of its own build. ``make
+signoff`` runs all three on the final database.
+
 Limits
 ------
 
@@ -391,4 +439,10 @@ Limits
   empty load. The interface sets no bound here, but the specification's
   "one a cycle" does not hold for such maps. When headers close empty
   primitives at one a cycle, the releases fall behind in the same way.
-* Scan is not exercised. ``scan_en`` and ``scan_in`` stay at 0.
+* The bench does not exercise scan. ``scan_en`` and ``scan_in`` stay at 0
+  there, and the chains are checked by ``scan_shift.sh`` only, two-state and
+  without delays, so it finds a broken, reordered or inverted chain but not
+  a hold race.
+* ``four_state.sh`` saw a removed reset as an unknown value in only one or
+  two samples, while the core entered reset. A flop whose other inputs settle
+  sooner could pass without its reset.

@@ -47,7 +47,9 @@ step four_state bash scripts/four_state.sh "$build/1_synth.v"
 for corner in SS TT FF; do
   step "clock_$corner" env CORNER="$corner" ODB="$build/6_final.odb" SPEF="$build/6_final.spef" openroad -no_init -no_splash -threads "$jobs" -exit scripts/check_clock.tcl
 done
-step floorplan check check_floorplan "$build/6_final.odb"
+# Utilization is judged where the floorplan sets it, before the tree, hold
+# buffers and fill
+step floorplan check check_floorplan "$build/4_5_detail_place.odb"
 step vt_share check vt_share "$build/6_final.odb"
 step cell_count check cell_count "$build/6_final.odb"
 

@@ -9,10 +9,14 @@ foreach vt {L SL R} {
 }
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
+  set name [$master getName]
   if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
     continue
   }
-  set name [$master getName]
+  # Fill takes the Vt of its neighbours and is not counted
+  if {[string match {DECAP*} $name] || [string match {FILLER*} $name]} {
+    continue
+  }
   if {![regexp {_ASAP7_75t_(L|SL|R)$} $name -> vt]} {
     error "vt_share: [$inst getName] has a cell of no known Vt ($name)"
   }
