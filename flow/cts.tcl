@@ -147,10 +147,10 @@ foreach row {north south} {
 detailed_placement
 
 # Gated branches
-# The tree builder leaves some clones' registers up to 80 ps ahead of the
-# ungated ones, and those paths start from ungated valid flops. Delay buffers
-# in front of an early clone's clock pin bring its registers to the mean,
-# and the clone's enable gains the same time.
+# The tree builder leaves the clones' registers up to 80 ps ahead of the
+# ungated ones, and many paths into them start from ungated valid flops.
+# Delay buffers in front of an early clone's clock pin bring its registers to
+# the ungated registers' mean, and the clone's enable gains the same time.
 set_propagated_clock [all_clocks]
 proc pin_key {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -185,6 +185,8 @@ for {set round 0} {$round < 2} {incr round} {
       dict set latency [pin_key [sta::sta_to_db_pin $pin]] [sta::time_sta_ui [lindex [dict get $arrivals clk] 1]]
     }
   }
+  set gated {}
+  set gates {}
   foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} {
       continue
@@ -193,12 +195,23 @@ for {set round 0} {$round < 2} {incr round} {
     foreach key [gate_sinks [[$gate findITerm GCLK] getNet]] {
       if {[dict exists $latency $key]} {
         lappend times [dict get $latency $key]
+        dict set gated $key 1
       }
     }
-    if {![llength $times]} {
-      continue
+    if {[llength $times]} {
+      lappend gates [list $gate [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
     }
-    set early [expr {$flops - [tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  set free {}
+  dict for {key time} $latency {
+    if {![dict exists $gated $key]} {
+      lappend free $time
+    }
+  }
+  set target [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+  foreach item $gates {
+    lassign $item gate mean
+    set early [expr {$target - $mean}]
     set stages [expr {int(round(($early - 5.0) / 22.0))}]
     lassign [[$gate findITerm CLK] getAvgXY] found x y
     for {set stage 0} {$stage < $stages} {incr stage} {
@@ -214,7 +227,8 @@ for {set round 0} {$round < 2} {incr round} {
       [$gate findITerm CLK] connect $output
     }
   }
-  puts [format "cts: round %d, flops at %.1f ps, %d gate delay buffers" $round $flops $delay_count]
+  puts [format "cts: round %d, flops at %.1f ps, ungated flops at %.1f ps, %d gate delay buffers" \
+    $round $flops $target $delay_count]
 }
 detailed_placement
 
