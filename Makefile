@@ -31,7 +31,7 @@ RUN_TIME = env time -f 'Elapsed %e s, peak memory %M KB'
 .DELETE_ON_ERROR:
 .PHONY: ci synth floorplan tapcell scan_swap pdn global_place scan_stitch \
   repair_design repair_timing detail_place place cts cts_repair shift_hold \
-  global_route fill detail_route final route ci-flow checks signoff scan-shift four-state clean FORCE
+  global_route fill detail_route final route ci-flow checks signoff scan-shift four-state views clean FORCE
 
 # A stage restarts when the content of its inputs changes. Each stamp holds
 # the hashes of the stage's inputs and is rewritten only when they differ,
@@ -127,6 +127,15 @@ checks: $(BUILD)/4_5_detail_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# Hand-off timing views, one session a corner
+VIEW_CORNERS = SS TT FF
+$(BUILD)/views/othrys_hsr_%.lib: $(BUILD)/6_final.odb $(PROJECT_DIR)/flow/views.tcl
+	@mkdir -p $(BUILD)/logs
+	set -o pipefail; VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit \
+	  $(PROJECT_DIR)/flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log
+
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/othrys_hsr_$(corner).lib)
 
 # Gate-level simulations: the scan shift through every chain of the final
 # netlist, and the four-state reset run of the synthesized one
