@@ -39,7 +39,7 @@ if ! make final NUM_CORES="$jobs" > "$logs/layout.log" 2>&1; then
 fi
 
 # Sign-off command
-step signoff signoff run signoff/othrys_hsr.toml -j "$jobs" --out build/signoff/othrys_hsr
+step signoff signoff run signoff/othrys_hsr.toml -j "$jobs" --record --out build/signoff/othrys_hsr
 
 # Own checks
 step scan_shift bash scripts/scan_shift.sh "$build/6_final.v"

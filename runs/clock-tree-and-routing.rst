@@ -1,0 +1,117 @@
+Clock tree and routing
+======================
+
+Runs 8 to 11 took the placed design through the clock tree, hold repair and
+routing. Timing is at SS in func mode with propagated clocks, 5% OCV and
+30 ps setup uncertainty, and the port budgets count from the registers'
+mean clock arrival. Parasitics are estimated from placement until global
+route, and from the global routes there.
+
+Run 8: gate enables (d2f4746 with the first tree stages)
+--------------------------------------------------------
+
+The first tree put the register files on a branch of their own, 53 ps ahead
+of the flops' mean of 346 ps. Setup after the tree was 276 ps short, and
+the worst paths all ended at clock gate enables:
+
+.. code-block:: none
+
+   Endpoint: u_back.u_queue.g_entry[8].u_gate.u_icg (clock gating-check)
+                      394.8  394.8   clock network delay (propagated)   launch
+                    1266.8   data arrival time
+                      151.6 1103.6   clock network delay (propagated)   gate
+                     -239.5   slack (VIOLATED)
+
+A gate sits ahead of its registers by the depth of its own subtree, here
+190 ps, and its enable loses that much. The queue entries' enables came
+through the banks' pop logic. The decrement queue now computes its pop a
+cycle ahead (commit a252db9), and an assertion holds it equal to the old
+one. Hold repair at FF then put 10,416 buffers on 6,342 endpoints, most of
+them scan links (2,299 SI pins against 250 D pins and 145 macro inputs below
+10 ps). With the HB delay cells allowed for hold only, a trial on the same
+database needed 6,274 cells.
+
+Run 9: header and flush gates (168d75f)
+---------------------------------------
+
+.. code-block:: none
+
+   5_1_cts: worst slack -305.3 ps, tns -47518.0 ps, 1184 failing endpoints
+   5_2_cts_repair: worst slack -47.9 ps, tns -12567.1 ps, 706 failing endpoints
+   6_1_global_route_before_repair: worst slack -88.4 ps, tns -40703.6 ps
+   6_1_global_route: worst slack -42.7 ps, tns -11507.0 ps, 777 failing endpoints
+
+The input queue's header gate (206 ps short) and the flush unit's gates
+took the queue's place. Rather than move every enable a cycle earlier, the
+tree stage now splits each gate with more than 16 registers into clones by
+place, so that a clone drives its registers without a subtree. On this
+run's placed database, the same setup repair then ended at -1.4 ps and
+-3.4 ps of TNS, against -47.9 ps and -12.6 ns without clones.
+
+Global route had no overflow (M2 at 48%, M3 at 39%). Detailed routing, run
+on this database to learn its cost, ended its first pass after 24 minutes
+on six threads at 24 GB with 26,315 violations, 8,043 of them end-of-line
+keep-outs on M2, and was stopped. Global route now keeps 45% of the M2
+tracks free. Fill stopped with DPL-0050, as gaps next to SLVT cells need
+SLVT fill, and ``detailed_route`` refused its layer options (DRT-0509).
+
+Run 10: interpolation (a093589 with the gate clones)
+----------------------------------------------------
+
+With clones the tree run gave -58.2 ps after repair, all of it in the
+8-lane interpolation:
+
+.. code-block:: none
+
+   Startpoint: u_front.stage_valid[2]   clock network delay 354.7
+   Endpoint: u_front.u_interp.lane_depth[159]   clock network delay 290.4
+     select of the pixel offset, 34-bit carry-propagate add, clamp
+                              -58.2   slack (VIOLATED)
+
+The lane adders began with a select between the offsets of pixels 2m and
+2m+1, driven by a valid flop through a fan-out tree. Those offsets differ
+by exactly 2a, so the base registers now take base + 2a for the second
+pixel, precomputed at issue, and the lane adds the even pixel's offset both
+times (commit 249a946). The bench passes, and fails on a copy that adds 4a.
+The capture registers also came out 64 ps ahead of the launch, so the tree
+stage now adds delay buffers in front of gates whose registers are early.
+
+Global route then stopped in the repair with GRT-0228 (an edge usage of
+65535) inside ``global_route -start_incremental``. The repair now works
+from the first routes and the design is routed again after it.
+
+Run 11: the full pass (commit 3cb885b)
+--------------------------------------
+
+.. code-block:: none
+
+   4_5_detail_place: worst slack -4.5 ps, tns -10.9 ps, 8 failing endpoints
+   cts: round 1, flops at 336.2 ps, ungated flops at 339.1 ps, 136 gate delay buffers
+   cts: flops at 334.6 ps, macros at 276.2 ps, offset 58.4 ps
+   5_2_cts_repair: worst slack -0.6 ps, tns -1.7 ps, 4 failing endpoints
+   shift_hold: round 0, 9 endpoints, 9 delay cells
+   6_1_global_route_before_repair: worst slack -105.8 ps, tns -17296.1 ps, 1037 failing endpoints
+   6_1_global_route: worst slack -4.3 ps, tns -24.6 ps, 10 failing endpoints
+
+The 70 clock gates became 661 after cloning. Hold repair after the tree
+found 5,892 endpoints at SS and FF and took the design from 62,683 placed
+cells to 72,852, most of them HB delay cells on scan links. Global route
+used 54% of M2 and 41% of M3, with no overflow. Its worst setup paths are
+depth-store paths from the ungated ``stage_valid[3]``, and its worst FF hold
+paths are scan links between release-map flops whose clocks are 47 ps
+apart, 6.8 ps short after the second routing.
+
+The project's clock check on the global-route database, with placement
+parasitics, read a ``clk`` spread of 35.0 ps at SS (90.7 ps on run 8's
+tree), register files 36.9 ps to 76.5 ps ahead of their flops at SS and
+13.9 ps to 49.5 ps at FF, under the 15 ps it asks for at FF on one macro,
+and a clock-pin transition of 69.9 ps at TT on two ``g_slot_tile``
+registers at the far end of their leaf nets, over the 60 ps limit.
+
+Detailed routing took 33 minutes and 25,393 violations for its first pass
+on eight threads (24 GB), and 51 minutes to reach 3,719 after the second,
+most of them end-of-line keep-outs on M2.
+
+Not done in this run: the end of detailed routing, the GDS, the full
+sign-off run, the scan shift through the final netlist and the clock check
+on extracted parasitics.
