@@ -190,7 +190,11 @@ registers without a subtree of its own.
 Then the register tree is built for ``clk`` and ``pclk`` from BUFx4, BUFx8
 and BUFx12 cells, with the wire estimate set to M5 (about 19 ohm/um rather
 than the platform's 51). The register files are disconnected while the tree
-is built.
+is built. The tree builder leaves many clones' registers up to 80 ps ahead
+of the ungated registers, and paths into them often start at an ungated
+valid flop, so BUFx4 delay buffers go in front of each clone whose
+registers are early, until they meet the ungated registers' mean. On run 11
+that took 136 buffers and left a ``clk`` spread of 35 ps at SS.
 
 Last, the register files get a branch of their own: a root buffer by the
 ``clk`` pin, one buffer in the middle of each macro row and one at each
@@ -205,7 +209,9 @@ project's clock check measures it at each corner against the flops that
 drive each macro.
 
 Hold is repaired after the tree at SS and FF together, in the functional
-mode and then in the shift mode, where ``scan_en`` is free. Most hold
+mode and then in the shift mode, where ``scan_en`` is free. In shift mode
+the repair leaves a few ``scan_en`` loads of late registers short, and each
+gets an HB4 delay cell at its pin. Most hold
 endpoints are the scan chains' SI pins, whose neighbour drives them through
 a short wire. HB delay cells are allowed for hold only, since one of them
 replaces two or three buffers on such a link.
