@@ -269,19 +269,19 @@ at least one wait state. ``apb_paddr[1:0]`` is ignored. Core registers are
 reached through a request and acknowledge crossing, so an access to them
 takes several ``pclk`` cycles.
 
-=======  ================  ======  =====  ====================================================
-offset   name              access  side   content
-=======  ================  ======  =====  ====================================================
-0x000    ``ID``            R       APB    0x4853_5201
-0x004    ``CONFIG``        R       APB    bits 4:0 ``LANES``
-0x008    ``STATUS``        R       core   bit 0 tile open, bit 1 slot 0 busy, bit 2 slot 1 busy, bit 3 idle
-0x00C    ``TILE_COUNT``    R       core   tiles closed since reset, wrapping
-0x010    ``BLOCK_COUNT``   R       core   blocks accepted and not dropped since reset, wrapping
-0x014    ``RELEASE_COUNT`` R       core   release records sent since reset, wrapping
-0x018    ``ERROR_COUNT``   R/W     core   dropped records, saturating; any write clears it
-0x01C    ``ERROR_INFO``    R/W     core   first dropped record since the last clear; any write clears it
-0x020    ``SCRATCH``       R/W     core   32 bits, no function
-=======  ================  ======  =====  ====================================================
+=======  ==================  ======  =====  ====================================================
+offset   name                access  side   content
+=======  ==================  ======  =====  ====================================================
+0x000    ``ID``              R       APB    0x4853_5201
+0x004    ``CONFIG``          R       APB    bits 4:0 ``LANES``
+0x008    ``STATUS``          R       core   bit 0 tile open, bit 1 slot 0 busy, bit 2 slot 1 busy, bit 3 idle
+0x00C    ``TILE_COUNT``      R       core   tiles closed since reset, wrapping
+0x010    ``BLOCK_COUNT``     R       core   blocks accepted and not dropped since reset, wrapping
+0x014    ``RELEASE_COUNT`  ` R       core   release records sent since reset, wrapping
+0x018    ``ERROR_COUNT``     R/W     core   dropped records, saturating; any write clears it
+0x01C    ``ERROR_INFO``      R/W     core   first dropped record since the last clear; any write clears it
+0x020    ``SCRATCH``         R/W     core   32 bits, no function
+=======  ==================  ======  =====  ====================================================
 
 ``ERROR_INFO`` holds the drop code (table above) in bits 2:0, the record type
 in bits 5:4 and a valid flag in bit 31. It is captured only while the valid
