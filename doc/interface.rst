@@ -277,7 +277,7 @@ offset   name                access  side   content
 0x008    ``STATUS``          R       core   bit 0 tile open, bit 1 slot 0 busy, bit 2 slot 1 busy, bit 3 idle
 0x00C    ``TILE_COUNT``      R       core   tiles closed since reset, wrapping
 0x010    ``BLOCK_COUNT``     R       core   blocks accepted and not dropped since reset, wrapping
-0x014    ``RELEASE_COUNT`  ` R       core   release records sent since reset, wrapping
+0x014    ``RELEASE_COUNT``   R       core   release records sent since reset, wrapping
 0x018    ``ERROR_COUNT``     R/W     core   dropped records, saturating; any write clears it
 0x01C    ``ERROR_INFO``      R/W     core   first dropped record since the last clear; any write clears it
 0x020    ``SCRATCH``         R/W     core   32 bits, no function
