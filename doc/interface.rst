@@ -316,12 +316,12 @@ core keeps running and keeps its registers. A write whose access is cut by ``pre
 effect. A core register access is never performed twice, and never performed
 from an access that had already ended before the reset.
 
-=========  ==========================
-reset      minimum low time
-=========  ==========================
-``rst_n``  40 ns (4 ``pclk`` periods)
-``presetn`` 40 ns (4 ``pclk`` periods)
-=========  ==========================
+===========  ==========================
+reset        minimum low time
+===========  ==========================
+``rst_n``    40 ns (4 ``pclk`` periods)
+``presetn``  40 ns (4 ``pclk`` periods)
+===========  ==========================
 
 These lengths let the other domain's two-flop synchronizer see the reset in
 every case, with one period to spare. Both resets may be asserted together or
