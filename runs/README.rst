@@ -18,10 +18,12 @@ run    commit     LANES   stage reached       WNS ps    TNS ps     hold  overflo
 8      d2f4746+   8       tree and repair     -39.7     -11,087    --    --        --     --        --
 9      168d75f+   8       global route        -42.7     -11,507    --    0         --     --        --
 10     a093589+   8       tree and repair     -58.2     -14,318    --    --        --     --        --
-11     3cb885b    8       global route        -4.3      -24.6      --    0         --     72,852    11,048
+11     3cb885b    8       detailed route      -4.3      -24.6      -6.8  0         16       72,852    11,048
 =====  =========  ======  ==================  ========  =========  ====  ========  =====  ========  =======================
 
 ``*`` synthesis count, before placement. ``--`` not run at that stage.
+Run 11's timing is from global route, and its router was stopped in pass 7
+with 16 violations and no database, so there is no sign-off figure yet.
 Run 1 took the RTL while its back end was still being written (the tree of
 commit ac9cf4b is close to it), and run 5 an intermediate state between
 ac9cf4b and cb17f76. Runs 2 to 4 were stopped or repeated run 1 with small

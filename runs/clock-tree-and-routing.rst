@@ -108,10 +108,27 @@ tree), register files 36.9 ps to 76.5 ps ahead of their flops at SS and
 and a clock-pin transition of 69.9 ps at TT on two ``g_slot_tile``
 registers at the far end of their leaf nets, over the 60 ps limit.
 
-Detailed routing took 33 minutes and 25,393 violations for its first pass
-on eight threads (24 GB), and 51 minutes to reach 3,719 after the second,
-most of them end-of-line keep-outs on M2.
+Detailed routing on eight threads (up to 28 GB) converged slowly:
+
+=====  ==========  ==========
+pass   minutes     violations
+=====  ==========  ==========
+0      33          25,393
+1      51          3,719
+2      38          2,603
+3      about 20    62
+4      a few       22
+5      a few       16
+6      about 1     16
+=====  ==========  ==========
+
+Most of the early ones were end-of-line keep-outs and shorts on M2. The
+router then spent more than ten minutes a pass on the 16 left in stubborn
+tiles, and was stopped in pass 7, about two and a half hours in, without
+a database. So there is no GDS yet.
 
 Not done in this run: the end of detailed routing, the GDS, the full
 sign-off run, the scan shift through the final netlist and the clock check
-on extracted parasitics.
+on extracted parasitics. The next run should cap the router's passes
+(``-droute_end_iter``) and mend what is left in a scripted ECO, and start
+from a global route that leaves M2 more room at the cell rows.
