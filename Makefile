@@ -6,6 +6,15 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD       ?= $(PROJECT_DIR)/build/othrys_hsr
 RTL_DIR     ?= $(PROJECT_DIR)/rtl
 NUM_CORES   ?= 8
+# Detailed routing is most of the run and is left alone on the machine, so it
+# gets more threads. The count is fixed, since the router's result follows it.
+CORES_detail_route ?= 12
+CORES_eco ?= 12
+
+# Scripts that some stages source besides their own
+INPUTS_clock_split = $(PROJECT_DIR)/flow/buffer.tcl
+INPUTS_global_route = $(PROJECT_DIR)/flow/buffer.tcl
+INPUTS_eco = $(PROJECT_DIR)/flow/buffer.tcl
 FLOW_HOME   ?= /opt/orfs/flow
 OPENROAD    ?= openroad
 
@@ -30,8 +39,8 @@ RUN_TIME = env time -f 'Elapsed %e s, peak memory %M KB'
 
 .DELETE_ON_ERROR:
 .PHONY: ci synth floorplan tapcell scan_swap pdn global_place scan_stitch \
-  repair_design repair_timing detail_place place cts cts_repair shift_hold \
-  global_route fill detail_route final route ci-flow checks signoff scan-shift four-state views clean FORCE
+  repair_design repair_timing detail_place place cts cts_repair shift_hold clock_split \
+  global_route fill detail_route eco final route ci-flow checks signoff scan-shift four-state views clean FORCE
 
 # A stage restarts when the content of its inputs changes. Each stamp holds
 # the hashes of the stage's inputs and is rewritten only when they differ,
@@ -65,7 +74,7 @@ $(STAMPS)/$(1): $(BUILD)/$(2).odb FORCE
 
 $(BUILD)/$(3).odb: $(STAMPS)/$(1)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	set -o pipefail; $(RUN_TIME) $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit \
+	set -o pipefail; $(RUN_TIME) $(OPENROAD) -no_init -no_splash -threads $$(or $$(CORES_$(1)),$(NUM_CORES)) -exit \
 	  $(PROJECT_DIR)/flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(3).log
 
 $(1): $(BUILD)/$(3).odb
@@ -86,11 +95,11 @@ $(eval $(call stage,detail_place,4_4_repair_timing,4_5_detail_place))
 # Stages after the tree read their corners through corners.tcl
 define tree_stage
 $(STAMPS)/$(1): $(BUILD)/$(2).odb FORCE
-	$$(call stamp,$(BUILD)/$(2).odb $(PROJECT_DIR)/flow/$(1).tcl $(PROJECT_DIR)/flow/corners.tcl $(COMMON))
+	$$(call stamp,$(BUILD)/$(2).odb $(PROJECT_DIR)/flow/$(1).tcl $(PROJECT_DIR)/flow/corners.tcl $(COMMON) $(INPUTS_$(1)))
 
 $(BUILD)/$(3).odb: $(STAMPS)/$(1)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	set -o pipefail; $(RUN_TIME) $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit \
+	set -o pipefail; $(RUN_TIME) $(OPENROAD) -no_init -no_splash -threads $$(or $$(CORES_$(1)),$(NUM_CORES)) -exit \
 	  $(PROJECT_DIR)/flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(3).log
 
 $(1): $(BUILD)/$(3).odb
@@ -99,10 +108,12 @@ endef
 $(eval $(call tree_stage,cts,4_5_detail_place,5_1_cts))
 $(eval $(call tree_stage,cts_repair,5_1_cts,5_2_cts_repair))
 $(eval $(call tree_stage,shift_hold,5_2_cts_repair,5_3_shift_hold))
-$(eval $(call tree_stage,global_route,5_3_shift_hold,6_1_global_route))
+$(eval $(call tree_stage,clock_split,5_3_shift_hold,5_4_clock_split))
+$(eval $(call tree_stage,global_route,5_4_clock_split,6_1_global_route))
 $(eval $(call stage,fill,6_1_global_route,6_2_fill))
 $(eval $(call stage,detail_route,6_2_fill,6_3_detail_route))
-$(eval $(call stage,final,6_3_detail_route,6_final))
+$(eval $(call tree_stage,eco,6_3_detail_route,6_4_eco))
+$(eval $(call stage,final,6_4_eco,6_final))
 
 floorplan: $(BUILD)/2_1_floorplan.odb
 place: $(BUILD)/4_5_detail_place.odb

@@ -1,12 +1,17 @@
 source $::env(PROJECT_DIR)/flow/corners.tcl
-load_corners 5_3_shift_hold {SS FF}
+source $::env(PROJECT_DIR)/flow/buffer.tcl
+load_corners 5_4_clock_split {SS FF}
 
 # Layers
 # Signals and the clock route on M2 to M7. M8 and M9 carry the supply mesh.
-# M2 holds most of the pin access, so it keeps more of its tracks free.
+# On run 11 the detailed router's first pass left 25,393 violations, three
+# quarters of them on M2 and M3 (end-of-line keep-out, shorts and spacing),
+# while M5 to M7 were under 22% used. M2 and M3 keep more of their tracks
+# free for pin access, so that the layer assignment lifts longer wires.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.45
 
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build/reports/6_1_congestion.rpt
@@ -21,7 +26,34 @@ repair_timing -setup -repair_tns 100
 # The delay cells give a scan link its hold in one cell where buffers
 # need two or three. Setup repair is done by then, so it never picks them.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 25
+repair_timing -hold -hold_margin 10 -max_buffer_percent 25
+
+# repair_timing leaves some scan links short (RSZ-0064; run 11: -6.8 ps at FF
+# on u_back.u_release.pending SI pins after the second route), so each
+# endpoint still within 5 ps gets a delay cell at its pin, where its setup
+# slack at SS has room for one.
+set hold_delay_count 0
+for {set round 0} {$round < 3} {incr round} {
+  set short {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 5] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin object_type] ne "Pin"} {
+      continue
+    }
+    set setup_paths [find_timing_paths -path_delay max -to $pin -endpoint_path_count 1]
+    if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] < 80} {
+      continue
+    }
+    lappend short $pin
+  }
+  if {![llength $short]} {
+    break
+  }
+  foreach pin $short {
+    split_load $pin HB4xp67_ASAP7_75t_L route_hold_delay_[incr hold_delay_count] {*}[pin_location $pin]
+  }
+  puts "route_hold: round $round, [llength $short] endpoints, $hold_delay_count delay cells"
+}
 detailed_placement
 check_placement -verbose
 

@@ -1,0 +1,166 @@
+# ECO on the routed database: timing repair on extracted parasitics, then
+# the router again on what changed and on the nets of its leftover violations
+source $::env(PROJECT_DIR)/flow/corners.tcl
+source $::env(PROJECT_DIR)/flow/buffer.tcl
+load_corners 6_3_detail_route {SS FF}
+
+# Extracted parasitics
+# The kit's extraction rules have one RC corner, read for both. The SDC is
+# read again, since its port budgets count from the mean clock arrival.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_4_eco_input.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/6_4_eco_input.spef
+}
+read_sdc $project/flow/othrys_hsr.sdc
+
+proc eco_summary {label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "eco %s: setup %.1f ps (%d endpoints), hold %.1f ps (%d endpoints)" $label \
+    $setup [sta::endpoint_violation_count max] $hold [sta::endpoint_violation_count min]]
+  list $setup $hold
+}
+
+# Router violations left by the detailed-route stage
+proc drc_nets {report} {
+  set nets {}
+  set count 0
+  if {![file exists $report]} {
+    error "eco: no router report $report"
+  }
+  set channel [open $report r]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+    if {[regexp {srcs:(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources]] {
+        if {[string match "net:*" $source]} {
+          lappend nets [string range $source 4 end]
+        }
+      }
+    }
+  }
+  close $channel
+  list $count [lsort -unique $nets]
+}
+lassign [drc_nets $build/reports/6_3_route_drc.rpt] drc_count violation_nets
+puts "eco: $drc_count router violations on [llength $violation_nets] nets"
+lassign [eco_summary before] setup_before hold_before
+
+set block [ord::get_db_block]
+set supply_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    lappend supply_nets [$net getName]
+  }
+}
+
+if {$setup_before < 0 || $hold_before < 0 || $drc_count > 0} {
+  remove_fillers
+
+  # Every instance as routed, to find what the repair touches
+  array set before {}
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+
+  global_route -start_incremental
+  if {$setup_before < 0} {
+    repair_timing -setup -repair_tns 100
+  }
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+  repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+
+  # Endpoints that repair_timing leaves (RSZ-0064) get a delay cell at the
+  # pin, where setup at SS has room for it
+  set hold_delay_count 0
+  for {set round 0} {$round < 3} {incr round} {
+    set short {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin object_type] ne "Pin"} {
+        continue
+      }
+      set setup_paths [find_timing_paths -path_delay max -to $pin -endpoint_path_count 1]
+      if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] < 60} {
+        continue
+      }
+      lappend short $pin
+    }
+    if {![llength $short]} {
+      break
+    }
+    foreach pin $short {
+      split_load $pin HB4xp67_ASAP7_75t_L eco_hold_delay_[incr hold_delay_count] {*}[pin_location $pin]
+    }
+    puts "eco hold: round $round, [llength $short] endpoints, $hold_delay_count delay cells"
+  }
+
+  # Only new and resized cells move in legalization
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets whose pins changed or moved lose their wires, as do the nets of the
+  # router's leftover violations
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+        && [lindex $before($name) 1] eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched [$net getName]
+      }
+    }
+  }
+  set touched [lsort -unique [concat $touched $violation_nets]]
+  set destroyed 0
+  foreach name $touched {
+    if {$name in $supply_nets} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: [llength $touched] nets touched, $destroyed wires removed"
+  global_route -end_incremental
+
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  detailed_route -output_drc $build/reports/6_4_eco_drc.rpt -verbose 1 -droute_end_iter 8
+
+  set fillers {}
+  foreach vt {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
+  check_placement -verbose
+}
+
+save_stage 6_4_eco
