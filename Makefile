@@ -7,9 +7,10 @@ BUILD       ?= $(PROJECT_DIR)/build/othrys_hsr
 RTL_DIR     ?= $(PROJECT_DIR)/rtl
 NUM_CORES   ?= 8
 # Detailed routing is most of the run and is left alone on the machine, so it
-# gets more threads. The count is fixed, since the router's result follows it.
+# gets more threads; the ECO shares the machine with a sign-off run. Each
+# count is fixed, since the router's result follows it.
 CORES_detail_route ?= 12
-CORES_eco ?= 12
+CORES_eco ?= 8
 
 # Scripts that some stages source besides their own
 INPUTS_clock_split = $(PROJECT_DIR)/flow/buffer.tcl

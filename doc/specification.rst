@@ -216,6 +216,13 @@ endpoints are the scan chains' SI pins, whose neighbour drives them through
 a short wire. HB delay cells are allowed for hold only, since one of them
 replaces two or three buffers on such a link.
 
+A register placed far from the rest of its leaf net loads the leaf with a
+long wire, and every sink of that net gets a slow edge. On run 11 the two
+``tile_q[6]`` registers lay 96 um from their leaf buffer and saw 69.9 ps
+at TT, against 60 ps. Since run 12 every register sink more than 80 um from
+its driver gets a BUFx12 half-way (stage ``5_4_clock_split``), which on the
+same placement are these two.
+
 Floorplan
 ---------
 

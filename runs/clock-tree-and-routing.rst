@@ -132,3 +132,62 @@ sign-off run, the scan shift through the final netlist and the clock check
 on extracted parasitics. The next run should cap the router's passes
 (``-droute_end_iter``) and mend what is left in a scripted ECO, and start
 from a global route that leaves M2 more room at the cell rows.
+
+Run 12: routed, ECO and sign-off run (commit 8a2a56e)
+-----------------------------------------------------
+
+Run 12 starts from run 11's database after the shift-mode hold stage, which
+the flow rebuilds unchanged from the same scripts. What changed:
+
+* ``5_4_clock_split``: a BUFx12 half-way to each register more than 80 um
+  from its leaf driver, which were the two ``tile_q[6]`` registers.
+* Global route keeps 65% of M2 and 45% of M3 free (0.45 and 0.25 before),
+  since three quarters of run 11's first-pass violations lay on M2 and M3
+  while M5 to M7 were under 22% used.
+* Each hold endpoint still within 5 ps after repair, with 80 ps of setup
+  slack, gets an HB4 delay cell at its pin before the second routing.
+* ``insert_buffer`` stopped with SIGFPE in its legalizer on these
+  databases (``dpl::Opendp::pointOffMacro``), so the stages make their own
+  buffers by database edits (``flow/buffer.tcl``). The estimator then
+  refused a repair in the same session (EST-0104), so the clock split is a
+  stage of its own.
+* Detailed routing stops after pass 7 on twelve threads, and a scripted
+  ECO stage (``6_4_eco``) repairs timing on extracted parasitics and routes
+  again what changed and the nets of the router's leftover violations.
+
+.. code-block:: none
+
+   clock_split: u_back.g_slot_tile[0].tile_q[6]$_DFF_P_/CLK 96.3 um from clkbuf_1_0__f_u_back.g_slot_tile[0].tile_clk/Y
+   clock_split: u_back.g_slot_tile[1].tile_q[6]$_DFF_P_/CLK 95.9 um from clkbuf_1_0__f_u_back.g_slot_tile[1].tile_clk/Y
+   6_1_global_route_before_repair: worst slack -90.9 ps, tns -11583.4 ps, 800 failing endpoints
+   route_hold: round 0, 1 endpoints, 1 delay cells
+   6_1_global_route: worst slack -16.7 ps, tns -242.6 ps, 49 failing endpoints
+
+Global route used 59.8% of M2's remaining tracks, 48.7% of M3's, 45.4% of
+M4, 29.4% of M5, 26.2% of M6 and 8.4% of M7, with no overflow; the demand
+on M2 fell from 206,041 to 138,715 and on M3 from 315,801 to 253,805, and
+the wire length rose from 684,433 um to 708,228 um. Setup at global route
+came out 12 ps worse than run 11's (-16.7 ps on 49 endpoints, led by the
+APB read-hold and core-register paths), and FF hold was +4.0 ps.
+
+Detailed routing on twelve threads (up to 31 GB) ended clean after pass 7,
+in 2 hours 16 minutes, against run 11's 25,393 first-pass violations and a
+router that had not converged after 2.5 hours on eight threads:
+
+=====  ==========  ==========
+pass   minutes     violations
+=====  ==========  ==========
+0      27          21,634
+1      44          2,644
+2      31          1,694
+3      16          32
+4      5           6
+5      4           4
+6      0           4
+7      8           0
+=====  ==========  ==========
+
+Most first-pass violations were still end-of-line keep-outs on M2 (5,580),
+which come from pin access at the cell rows rather than from global-route
+demand. ``check_antennas`` found no violation; ASAP7's technology LEF has no
+antenna rules, so there was no antenna repair to do.

@@ -8,9 +8,10 @@ import klayout.db as db
 import klayout.lay as lay
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: layout_image.py DESIGN.def IMAGE.png")
-    def_file, image = sys.argv[1:]
+    if len(sys.argv) not in (3, 4) or (len(sys.argv) == 4 and sys.argv[3] != "routed"):
+        sys.exit("usage: layout_image.py DESIGN.def IMAGE.png [routed]")
+    def_file, image = sys.argv[1:3]
+    routed = len(sys.argv) == 4
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
     technology = db.Technology()
@@ -43,6 +44,16 @@ def main():
         "90/0": ("#d08000", "#d08000", 1),
         "235/0": ("#000000", "#000000", 1),
     }
+    if routed:
+        # Signal wires on M2 to M7 over the cells, one colour a layer
+        styles.update({
+            "20/0": ("#3a7d44", "#3a7d44", 1),
+            "30/0": ("#1f5fbf", "#1f5fbf", 1),
+            "40/0": ("#c04a1a", "#c04a1a", 1),
+            "50/0": ("#8a3fb0", "#8a3fb0", 1),
+            "60/0": ("#c0a000", "#c0a000", 1),
+            "70/0": ("#109090", "#109090", 1),
+        })
     for layer in view.each_layer():
         style = next((styles[key] for key in styles if f" {key}@" in f" {layer.source}"), None)
         layer.visible = style is not None
