@@ -15,7 +15,7 @@ CORES_eco ?= 8
 # Scripts that some stages source besides their own
 INPUTS_clock_split = $(PROJECT_DIR)/flow/buffer.tcl
 INPUTS_global_route = $(PROJECT_DIR)/flow/buffer.tcl
-INPUTS_eco = $(PROJECT_DIR)/flow/buffer.tcl
+INPUTS_eco = $(PROJECT_DIR)/flow/buffer.tcl $(PROJECT_DIR)/flow/extract.tcl
 FLOW_HOME   ?= /opt/orfs/flow
 OPENROAD    ?= openroad
 
@@ -114,7 +114,7 @@ $(eval $(call tree_stage,global_route,5_4_clock_split,6_1_global_route))
 $(eval $(call stage,fill,6_1_global_route,6_2_fill))
 $(eval $(call stage,detail_route,6_2_fill,6_3_detail_route))
 $(eval $(call tree_stage,eco,6_3_detail_route,6_4_eco))
-$(eval $(call stage,final,6_4_eco,6_final))
+$(eval $(call stage,final,6_3_detail_route,6_final))
 
 floorplan: $(BUILD)/2_1_floorplan.odb
 place: $(BUILD)/4_5_detail_place.odb

@@ -5,11 +5,13 @@ source $::env(PROJECT_DIR)/flow/buffer.tcl
 load_corners 6_3_detail_route {SS FF}
 
 # Extracted parasitics
-# The kit's extraction rules have one RC corner, read for both. The SDC is
-# read again, since its port budgets count from the mean clock arrival.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_4_eco_input.spef
+# Extraction drops the router's patches from the database that it reads (in
+# this session the router then found 948,859 violations in a third of its
+# first pass), so it runs in a session of its own. The kit's extraction
+# rules have one RC corner, read for both. The SDC is read again, since its
+# port budgets count from the mean clock arrival.
+exec env ODB=$build/6_3_detail_route.odb SPEF=$build/6_4_eco_input.spef \
+  openroad -no_init -no_splash -exit $project/flow/extract.tcl >@ stdout 2>@ stderr
 foreach corner {SS FF} {
   read_spef -corner $corner $build/6_4_eco_input.spef
 }
@@ -58,109 +60,124 @@ foreach net [$block getNets] {
   }
 }
 
-if {$setup_before < 0 || $hold_before < 0 || $drc_count > 0} {
-  remove_fillers
-
-  # Every instance as routed, to find what the repair touches
-  array set before {}
-  foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-  }
-
-  global_route -start_incremental
-  if {$setup_before < 0} {
-    repair_timing -setup -repair_tns 100
-  }
-  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin 3 -max_buffer_percent 5
-
-  # Endpoints that repair_timing leaves (RSZ-0064) get a delay cell at the
-  # pin, where setup at SS has room for it
-  set hold_delay_count 0
-  for {set round 0} {$round < 3} {incr round} {
-    set short {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-      set pin [get_property $path endpoint]
-      if {[get_property $pin object_type] ne "Pin"} {
-        continue
-      }
-      set setup_paths [find_timing_paths -path_delay max -to $pin -endpoint_path_count 1]
-      if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] < 60} {
-        continue
-      }
-      lappend short $pin
-    }
-    if {![llength $short]} {
-      break
-    }
-    foreach pin $short {
-      split_load $pin HB4xp67_ASAP7_75t_L eco_hold_delay_[incr hold_delay_count] {*}[pin_location $pin]
-    }
-    puts "eco hold: round $round, [llength $short] endpoints, $hold_delay_count delay cells"
-  }
-
-  # Only new and resized cells move in legalization
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # Nets whose pins changed or moved lose their wires, as do the nets of the
-  # router's leftover violations
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
-        && [lindex $before($name) 1] eq [$inst getLocation]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend touched [$net getName]
-      }
-    }
-  }
-  set touched [lsort -unique [concat $touched $violation_nets]]
-  set destroyed 0
-  foreach name $touched {
-    if {$name in $supply_nets} {
-      continue
-    }
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "eco: [llength $touched] nets touched, $destroyed wires removed"
-  global_route -end_incremental
-
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  detailed_route -output_drc $build/reports/6_4_eco_drc.rpt -verbose 1 -droute_end_iter 8
-
-  set fillers {}
-  foreach vt {L SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-      lappend fillers ${cell}_ASAP7_75t_$vt
-    }
-  }
-  filler_placement $fillers
-  check_placement -verbose
+# The ECO always runs, since the shift mode is judged only inside it.
+# Every instance as routed, to find what the repair touches
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
+
+# Repair works on the extracted parasitics, with the fill still in place:
+# removing the fill first and then estimating from the global routes made
+# repair_design stop with EST-0104 (inconsistent parasitics state), while
+# each of the two alone did not. The fill goes after the repair.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# Shift mode
+# The functional SDC holds scan_en at 0, so the repair stages see its net
+# only as a slew problem: repair_design built it at placement as a chain of
+# BUFx24 repeaters, and on run 12 the shift-mode paths from scan_en through
+# that chain to the SE pins were 3.8 ns short at SS, with edges of about
+# 1 ns at some clock gates' SE pins. A shift-mode repair here stopped in
+# repair_timing with GRT-0703 (no segment at a pin) inside the incremental
+# router, so the ECO repairs the functional mode only. scan_en needs a
+# buffer tree of its own before routing.
+
+# Hold in func
+eco_summary "func, repaired"
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+
+# Endpoints that repair_timing leaves (RSZ-0064) get a delay cell at the
+# pin, where setup at SS has room for it
+set hold_delay_count 0
+for {set round 0} {$round < 3} {incr round} {
+  set short {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set setup_paths [find_timing_paths -path_delay max -to $pin -endpoint_path_count 1]
+    if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] < 60} {
+      continue
+    }
+    lappend short $pin
+  }
+  if {![llength $short]} {
+    break
+  }
+  foreach pin $short {
+    split_load $pin HB4xp67_ASAP7_75t_L eco_hold_delay_[incr hold_delay_count] {*}[pin_location $pin]
+  }
+  puts "eco hold: round $round, [llength $short] endpoints, $hold_delay_count delay cells"
+}
+
+remove_fillers
+
+# Only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires, as do the nets of the
+# router's leftover violations
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+      && [lindex $before($name) 1] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend touched [$net getName]
+    }
+  }
+}
+set touched [lsort -unique [concat $touched $violation_nets]]
+set destroyed 0
+foreach name $touched {
+  if {$name in $supply_nets} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [llength $touched] nets touched, $destroyed wires removed"
+global_route -end_incremental
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $build/reports/6_4_eco_drc.rpt -verbose 1 -droute_end_iter 8
+
+set fillers {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+check_placement -verbose
 
 save_stage 6_4_eco

@@ -37,7 +37,7 @@ for {set round 0} {$round < 3} {incr round} {
   set short {}
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 5] {
     set pin [get_property $path endpoint]
-    if {[get_property $pin object_type] ne "Pin"} {
+    if {[$pin is_top_level_port]} {
       continue
     }
     set setup_paths [find_timing_paths -path_delay max -to $pin -endpoint_path_count 1]
