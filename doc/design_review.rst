@@ -112,7 +112,11 @@ plan (``+test=NAME``).
      - minor
      - The offset is stated at each corner, and the cell budget keeps one
        hold buffer for each macro input.
-     - hold at FF in the first routed sign-off run
+     - hold at FF in the first routed sign-off run: run 12 (commit 99d3832)
+       passes hold in both modes at every corner, worst +3.8 ps at FF; the
+       lead itself is 3.6 ps to 48.5 ps
+       at FF on extracted wires, under the 15 ps asked at seven macros
+       (``signoff/pending``)
    * - R13
      - A record accepted in the cycle before the reset takes effect is lost.
      - minor

@@ -191,3 +191,81 @@ Most first-pass violations were still end-of-line keep-outs on M2 (5,580),
 which come from pin access at the cell rows rather than from global-route
 demand. ``check_antennas`` found no violation; ASAP7's technology LEF has no
 antenna rules, so there was no antenna repair to do.
+
+ECO stage
+~~~~~~~~~
+
+The ECO stage (``flow/eco.tcl``, ``make eco``) was tried four times on the
+routed database and is not yet part of the hand-off:
+
+* Removing the fill and then starting the incremental global router made
+  ``repair_timing`` stop with EST-0104 (inconsistent parasitics state) on
+  extracted parasitics, and ``repair_design`` on a global-route estimate.
+  In short test sessions ``repair_design`` ran after removing the fill with
+  a placement estimate, after starting the incremental router alone, and
+  on extracted parasitics alone, so the repair now runs with the fill in
+  place and the fill goes afterwards.
+* With the extraction in the same session, the router found 948,859
+  violations in the first third of its first pass: extraction drops the
+  router's patches from the database it reads. Extraction now runs in a
+  session of its own (``flow/extract.tcl``).
+* A shift-mode repair of the ``scan_en`` network stopped in
+  ``repair_timing`` with GRT-0703 (no segment at a pin) inside the
+  incremental router, so the stage repairs the functional mode only.
+* The last try repaired the functional mode on extracted parasitics, from
+  -55.1 ps on 26 endpoints to +11.7 ps in its own estimate (17 buffers, 6
+  cells resized, 2 hold buffers), and removed the wires of 37 of the 56
+  nets it touched. Its router then went over the whole die again: 40% of
+  the first pass after 14 minutes, with 1,364 violations. It was stopped
+  for time, and the final stage reads the detailed-route database.
+
+Sign-off run
+~~~~~~~~~~~~
+
+The full sign-off run on the routed design (``make signoff``, commit
+99d3832, both modes at SS, TT and FF, on the sign-off command's own
+extraction) passes every check but three, each listed in
+``signoff/pending``:
+
+* **slack**: functional setup at SS is -55.1 ps on 26 of 26,893 endpoints
+  (263 ps in all), from ``u_back.u_release.tail_valid`` through the
+  core-register read mux to ``u_back.u_apb_regs.read_hold[3]``; TT is
+  +96.1 ps and FF +135.1 ps. Global route had estimated -16.7 ps. In shift
+  mode every corner misses by 3.3 ns to 3.8 ns on 12,819 endpoints, all
+  from ``scan_en``: the functional SDC holds it at 0, so repair_design at
+  placement saw its net only as a slew problem and buffered it as a chain
+  of BUFx24 repeaters, each with 41 to 61 loads on the worst path. Hold passes in both
+  modes at every corner, worst +3.8 ps at FF.
+* **electrical**: 374 pins over Liberty's 320 ps slew at SS, 281 of them SE
+  pins on the ``scan_en`` network, the worst 0.96 ns at the decrement
+  queue's clock-gate clones, whose test enables share one net; the other 93
+  are functional pins at 0.32 ns to 0.36 ns.
+* **clocks**: clock-pin slew 62.86 ps at TT at two ``g_slot_tile[0]``
+  registers, over 60 ps. The split buffer of ``tile_q[6]`` stands half-way
+  to it, so the leaf buffer still drives 48 um of wire.
+
+Routing has no violation (563,797 um of wire and 806,973 vias), the DRC
+deck finds nothing on the 55 of 273 windows that it draws, LVS traces every
+pin to its net (the kit has no LVS deck, so no device is extracted), static
+IR drop is 1.11% (7.8 mV) and power on the bench's workload 125.8 mW, of
+which 104.3 mW is the register files' Liberty power. The bench passes on
+the RTL and on both netlists (block rate 98%), coverage is 100% of lines
+and 99.7% of branches, and 90% of mutants (95% in control logic) are
+caught. Equivalence, the RTL match, structure and crossings pass.
+
+The project's own checks on the same database: the scan shift passes all
+16 chains of the final netlist, and the four-state run passes. The clock
+check on extracted parasitics misses at every corner: a ``clk`` spread of
+107.1 ps at SS, set by the two ``tile_q[6]`` registers behind their split
+buffers (59.3 ps without them); register files 24.4 ps to 80.0 ps ahead of
+their flops at SS and 3.6 ps to 48.5 ps at FF, under the 30 ps and 15 ps
+asked at four and seven macros; and 62.9 ps of clock-pin transition at TT.
+At global route with placement parasitics (run 11) the same tree read
+35.0 ps of spread and 13.9 ps of least lead at FF, so the figures on
+extracted wires are the ones to design for. ``runs/run12-paths.rst`` holds the worst paths.
+
+Next: build a buffer tree for ``scan_en`` and repair it in shift mode
+before routing; place a far sink's split buffer beside its leaf buffer;
+raise the register files' lead so that it holds 15 ps at FF on extracted
+wires; and make the ECO's reroute incremental, so that it can mend the
+functional setup after routing.
