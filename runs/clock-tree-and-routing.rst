@@ -264,6 +264,9 @@ At global route with placement parasitics (run 11) the same tree read
 35.0 ps of spread and 13.9 ps of least lead at FF, so the figures on
 extracted wires are the ones to design for. ``runs/run12-paths.rst`` holds the worst paths.
 
+``make views`` then wrote the Liberty views at SS, TT and FF, one session
+a corner, and the SDC from the same routed database.
+
 Next: build a buffer tree for ``scan_en`` and repair it in shift mode
 before routing; place a far sink's split buffer beside its leaf buffer;
 raise the register files' lead so that it holds 15 ps at FF on extracted
