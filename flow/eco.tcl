@@ -91,29 +91,8 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_A
 repair_timing -hold -hold_margin 3 -max_buffer_percent 5
 
 # Endpoints that repair_timing leaves (RSZ-0064) get a delay cell at the
-# pin, where setup at SS has room for it
-set hold_delay_count 0
-for {set round 0} {$round < 3} {incr round} {
-  set short {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-    set pin [get_property $path endpoint]
-    if {[$pin is_top_level_port]} {
-      continue
-    }
-    set setup_paths [find_timing_paths -path_delay max -to $pin -endpoint_path_count 1]
-    if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] < 60} {
-      continue
-    }
-    lappend short $pin
-  }
-  if {![llength $short]} {
-    break
-  }
-  foreach pin $short {
-    split_load $pin HB4xp67_ASAP7_75t_L eco_hold_delay_[incr hold_delay_count] {*}[pin_location $pin]
-  }
-  puts "eco hold: round $round, [llength $short] endpoints, $hold_delay_count delay cells"
-}
+# pin, where setup at SS has 60 ps of room for it
+hold_delay_cells eco_hold_delay 0 60
 
 remove_fillers
 
@@ -171,13 +150,7 @@ global_route -end_incremental
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $build/reports/6_4_eco_drc.rpt -verbose 1 -droute_end_iter 8
 
-set fillers {}
-foreach vt {L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
+filler_placement [fill_cells]
 check_placement -verbose
 
 save_stage 6_4_eco

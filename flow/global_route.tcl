@@ -32,28 +32,7 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 25
 # on u_back.u_release.pending SI pins after the second route), so each
 # endpoint still within 5 ps gets a delay cell at its pin, where its setup
 # slack at SS has room for one.
-set hold_delay_count 0
-for {set round 0} {$round < 3} {incr round} {
-  set short {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 5] {
-    set pin [get_property $path endpoint]
-    if {[$pin is_top_level_port]} {
-      continue
-    }
-    set setup_paths [find_timing_paths -path_delay max -to $pin -endpoint_path_count 1]
-    if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] < 80} {
-      continue
-    }
-    lappend short $pin
-  }
-  if {![llength $short]} {
-    break
-  }
-  foreach pin $short {
-    split_load $pin HB4xp67_ASAP7_75t_L route_hold_delay_[incr hold_delay_count] {*}[pin_location $pin]
-  }
-  puts "route_hold: round $round, [llength $short] endpoints, $hold_delay_count delay cells"
-}
+hold_delay_cells route_hold_delay 5 80
 detailed_placement
 check_placement -verbose
 

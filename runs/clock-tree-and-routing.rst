@@ -272,3 +272,8 @@ before routing; place a far sink's split buffer beside its leaf buffer;
 raise the register files' lead so that it holds 15 ps at FF on extracted
 wires; and make the ECO's reroute incremental, so that it can mend the
 functional setup after routing.
+
+After run 12 the delay-cell loop of the global-route and ECO stages and the
+ECO's fill list moved into ``flow/buffer.tcl`` as procedures, unchanged in
+what they do. The global-route stage's content changed with it, so the next
+``make`` rebuilds from that stage on.
