@@ -53,13 +53,17 @@ foreach inst [$block getInsts] {
     set scan_extra [expr {$scan_extra + $scan_area - $area}]
   }
 }
-set utilization 0.53
-set aspect 1.6
-set core_area [expr {($cell_area + $scan_extra + $macro_area) / $utilization}]
+# The outline is pinned: 53% starting utilization at 1.6:1 on the frozen
+# RTL's synthesis gave a 203.04 x 126.90 um core (470 rows of 3,760 sites),
+# and the die-area goal of the limits (26,500 um2) holds it. It is no longer
+# derived from the synthesized area, so a later RTL change does not move it.
 set row_height 0.27
 set site_width 0.054
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
+set core_height [expr {470 * $row_height}]
+set core_width [expr {3760 * $site_width}]
+set core_area [expr {$core_width * $core_height}]
+puts [format "floorplan: starting utilization %.1f%% in the pinned core" \
+  [expr {100.0 * ($cell_area + $scan_extra + $macro_area) / $core_area}]]
 
 # Macro rows
 # Nine macros a row, as back-to-back pairs whose pin edges face their own
@@ -79,8 +83,7 @@ set row_length [expr {9 * $macro_width + 4 * $channel}]
 set end_space [expr {($core_width - $row_length) / 2}]
 if {$end_space < 10.0} {
   # The input strip and the output logic need room beyond the rows.
-  set core_width [expr {ceil(($row_length + 20.0) / $site_width) * $site_width}]
-  set end_space [expr {($core_width - $row_length) / 2}]
+  error "floorplan: only $end_space um beyond the macro rows in the pinned core"
 }
 
 set margin 1.08

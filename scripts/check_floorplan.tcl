@@ -37,9 +37,15 @@ set utilization [expr {100.0 * $used / $core_area}]
 if {$utilization < 50.0 || $utilization > 60.0} {
   fail [format "utilization %.1f%% outside 50%% to 60%%" $utilization]
 }
-set settings [read [open $project/flow/floorplan.tcl]]
-if {![regexp -line {^set utilization 0\.53$} $settings] || ![regexp -line {^set aspect 1\.6$} $settings]} {
-  fail "floorplan.tcl does not size the core for 53% at 1.6:1"
+# The outline is pinned at the RTL freeze's 53% at 1.6:1: 470 rows of 3,760
+# sites, within the die-area goal of 26,500 um2
+if {abs($core_width - 203.04) > 0.001 || abs($core_height - 126.90) > 0.001} {
+  fail [format "core %.2f x %.2f um is not the pinned 203.04 x 126.90 um" $core_width $core_height]
+}
+set die [$block getDieArea]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+if {$die_area > 26500.0} {
+  fail [format "die area %.0f um2 over the 26,500 um2 goal" $die_area]
 }
 
 # Macros: orientation, rows, pin edges and halos

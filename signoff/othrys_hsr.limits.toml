@@ -92,3 +92,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_block_rate_pct"
 min = 90
+
+# Outline at RTL freeze: 53% starting utilization at 1.6:1 gives a
+# 203.04 x 126.90 um core in a 205.20 x 129.06 um die (26,483 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 26500
