@@ -97,13 +97,25 @@ if {$mode eq "shift"} {
 }
 
 # Clock crossing
+# The bounds name the crossing registers, not the clocks: scan_en carries an
+# input delay on both clocks while shifting, and a clock-wide bound would
+# hold its pclk-referenced paths into clk registers to one core period. Those
+# are timed against the shift period like any other scan_en path.
+set pclk_crossing [get_cells {u_back.u_apb_regs.request$* u_back.u_apb_regs.held_word* \
+  u_back.u_apb_regs.core_write$* u_back.u_apb_regs.core_wdata*}]
+set clk_crossing [get_cells {u_back.u_apb_regs.acknowledge$* u_back.u_apb_regs.read_hold* \
+  u_core_reset.stage2$*}]
+if {[llength $pclk_crossing] != 44 || [llength $clk_crossing] != 34} {
+  error "othrys_hsr.sdc: crossing registers not found\
+    ([llength $pclk_crossing] of 44 from pclk, [llength $clk_crossing] of 34 from clk)"
+}
 # The request level, the address and the write data cross from pclk to clk
-# through two-flop synchronizers and held registers, so they keep a bound of
+# through a two-flop synchronizer and held registers, so they keep a bound of
 # one core period on their wire and logic.
-set_max_delay 952 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 952 -ignore_clock_latency -from $pclk_crossing -to [get_clocks clk]
 # The acknowledge level, the read data and the core's reset state cross from
 # clk to pclk the same way, under the same bound.
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 952 -ignore_clock_latency -from $clk_crossing -to [get_clocks pclk]
 # pclk and clk are asynchronous, so the pclk to clk paths have no hold relation.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Likewise the clk to pclk paths have no hold relation.
