@@ -48,6 +48,36 @@ module hsr_core_regs (
   assign write_error_info = access && write && (index == ERROR_INFO);
   assign write_scratch = access && write && (index == SCRATCH);
 
+  // Events are registered before the counters and the error capture. The
+  // tile close arrives late from the tag grouping, and the increment's carry
+  // chain behind it did not fit in the cycle. A count one cycle late is still
+  // exact for an asynchronous reader.
+  logic       tile_closed_q;
+  logic       block_accepted_q;
+  logic       released_q;
+  logic       drop_q;
+  logic [2:0] drop_code_q;
+  logic [1:0] drop_type_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tile_closed_q <= 1'b0;
+      block_accepted_q <= 1'b0;
+      released_q <= 1'b0;
+      drop_q <= 1'b0;
+    end else begin
+      tile_closed_q <= tile_closed;
+      block_accepted_q <= block_accepted;
+      released_q <= released;
+      drop_q <= drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_code_q <= drop_code;
+    drop_type_q <= drop_type;
+  end
+
   // Counters, a write in the same cycle wins
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -56,18 +86,18 @@ module hsr_core_regs (
       release_count <= 32'd0;
       error_count <= 32'd0;
     end else begin
-      if (tile_closed) begin
+      if (tile_closed_q) begin
         tile_count <= tile_count + 32'd1;
       end
-      if (block_accepted) begin
+      if (block_accepted_q) begin
         block_count <= block_count + 32'd1;
       end
-      if (released) begin
+      if (released_q) begin
         release_count <= release_count + 32'd1;
       end
       if (write_error_count) begin
         error_count <= 32'd0;
-      end else if (drop && (error_count != 32'hFFFF_FFFF)) begin
+      end else if (drop_q && (error_count != 32'hFFFF_FFFF)) begin
         error_count <= error_count + 32'd1;
       end
     end
@@ -83,10 +113,10 @@ module hsr_core_regs (
       error_valid <= 1'b0;
       error_code <= 3'd0;
       error_type <= 2'd0;
-    end else if (drop && !error_valid) begin
+    end else if (drop_q && !error_valid) begin
       error_valid <= 1'b1;
-      error_code <= drop_code;
-      error_type <= drop_type;
+      error_code <= drop_code_q;
+      error_type <= drop_type_q;
     end
   end
 
@@ -98,10 +128,23 @@ module hsr_core_regs (
     end
   end
 
+  // Status is registered before the read select. idle is the AND of every
+  // unit's busy flags and was the longest path into the crossing's read
+  // hold; a status one cycle old is still exact for an asynchronous reader.
+  logic [3:0] status_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_q <= 4'b1000;  // idle, as the units are after reset
+    end else begin
+      status_q <= {idle, slot_busy, tile_open};
+    end
+  end
+
   // Read
   always_comb begin
     case (index)
-      STATUS: rdata = {28'd0, idle, slot_busy, tile_open};
+      STATUS: rdata = {28'd0, status_q};
       TILE_COUNT: rdata = tile_count;
       BLOCK_COUNT: rdata = block_count;
       RELEASE_COUNT: rdata = release_count;

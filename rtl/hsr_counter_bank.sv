@@ -2,8 +2,9 @@
 // counter macro. An update is registered at issue, reads its word at the next
 // edge, has its result registered at the one after and is written to the macro
 // at the third, so it can meet the two updates before it that the macro does
-// not hold yet. Their results are forwarded by a 3:1 mux whose select is
-// compared while the update is still in the issue register.
+// not hold yet. Their results are forwarded by an AND-OR select whose one-hot
+// terms, with the macro word's field, are set while the update is still in the
+// issue register.
 module hsr_counter_bank (
   input  logic        clk,
   input  logic        rst,
@@ -40,6 +41,7 @@ module hsr_counter_bank (
   logic        read_slot;
   logic        read_from_write;
   logic        read_from_written;
+  logic [3:0]  read_field;
   logic        read_clk;
 
   // write-back stage and the one written last
@@ -82,7 +84,13 @@ module hsr_counter_bank (
     update_slot <= issue_slot;
   end
 
-  // Forward select, one cycle ahead of the read data
+  logic        forward_write;
+  logic        forward_written;
+
+  assign forward_write = read_valid && (read_tag == update_tag);
+  assign forward_written = write_valid && (write_tag == update_tag) && !forward_write;
+
+  // Forward and field select, one cycle ahead of the read data
   hsr_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (update_valid),
@@ -103,8 +111,9 @@ module hsr_counter_bank (
     read_amount <= update_amount;
     read_close <= update_close;
     read_slot <= update_slot;
-    read_from_write <= read_valid && (read_tag == update_tag);
-    read_from_written <= write_valid && (write_tag == update_tag) && !(read_valid && (read_tag == update_tag));
+    read_from_write <= forward_write;
+    read_from_written <= forward_written;
+    read_field <= (forward_write || forward_written) ? 4'd0 : 4'(1 << update_tag[1:0]);
   end
 
   hsr_sram_64x64 u_macro (
@@ -118,14 +127,12 @@ module hsr_counter_bank (
     .write_mask    (64'hFFFF << (16 * write_tag[1:0]))
   );
 
-  // Count update and zero detect
+  // Count update and zero detect. Exactly one select term is set.
   always_comb begin
-    if (read_from_write) begin
-      stored_entry = write_entry[11:0];
-    end else if (read_from_written) begin
-      stored_entry = written_entry[11:0];
-    end else begin
-      stored_entry = macro_word[16 * read_tag[1:0] +: 12];
+    stored_entry = ({12{read_from_write}} & write_entry[11:0])
+                 | ({12{read_from_written}} & written_entry);
+    for (int field = 0; field < 4; field++) begin
+      stored_entry = stored_entry | ({12{read_field[field]}} & macro_word[16 * field +: 12]);
     end
   end
 
@@ -185,6 +192,9 @@ module hsr_counter_bank (
     if (!rst) begin
       if (read_valid && write_valid && (read_tag == write_tag)) begin
         assert (read_from_write);
+      end
+      if (read_valid) begin
+        assert ($onehot({read_from_write, read_from_written, read_field}));
       end
       if (read_valid && !read_close) begin
         assert (stored_closed && (stored_count >= read_amount));

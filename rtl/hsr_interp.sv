@@ -1,11 +1,13 @@
 // Depth interpolation at the pixel centres of a block.
 // The block base 2 c + 8 a bx + 8 b by is seven terms (2 c and three shifted copies
 // each of a and b, picked by the index bits), reduced by carry-save adders to a
-// sum and a carry in the first stage. In the second stage each lane adds its pixel
-// offset, which holds the rounding constant, and shifts and clamps the result to 24
-// bits. With 8 lanes a lane takes pixel 2 m in the second stage and 2 m + 1 in the
-// third. Pixel 2 m + 1 lies one step right of pixel 2 m, so for it the base registers
-// take the base plus 2 a, and the lane adds the offset of pixel 2 m both times.
+// sum and a carry in the first stage, which adds their low five bits and registers
+// the rest as their bitwise XOR and AND. In the second stage each lane adds its
+// pixel offset, which holds the rounding constant, and shifts and clamps the result
+// to 24 bits. With 8 lanes a lane takes pixel 2 m in the second stage and 2 m + 1 in
+// the third. Pixel 2 m + 1 lies one step right of pixel 2 m, so for it the base
+// registers take the base plus 2 a, and the lane adds the offset of pixel 2 m both
+// times.
 module hsr_interp #(
   parameter int LANES = 16
 ) (
@@ -83,14 +85,51 @@ module hsr_interp #(
   assign base_sum_next = csa_sum(level3_sum, level3_carry, term[6]);
   assign base_carry_next = csa_carry(level3_sum, level3_carry, term[6]);
 
-  // base registers
-  logic             base_clk;
-  logic [WIDTH-1:0] base_sum;
-  logic [WIDTH-1:0] base_carry;
+  // Base registers. The low five bits of the base are added here, and above
+  // them the sum and carry are held as their XOR and AND, which is the shared
+  // half of each lane's carry-save level. The lanes' carry chain then starts
+  // at bit 5, with the carry out of the low bits as its carry-in.
+  typedef struct packed {
+    logic [WIDTH-1:5] half_sum;
+    logic [WIDTH-1:5] half_carry;
+    logic             low_carry;
+    logic [4:0]       low;
+  } base_t;
 
-  // Values from 2^24 up clamp to the top, negative ones to 0.
-  function automatic logic [23:0] clamp_depth(input logic [WIDTH-1:0] total);
-    logic [23:0] depth;
+  function automatic base_t base_of(input logic [WIDTH-1:0] sum, input logic [WIDTH-1:0] carry);
+    base_t      base;
+    logic [5:0] low_total;
+
+    low_total = {1'b0, sum[4:0]} + {1'b0, carry[4:0]};
+    base.low = low_total[4:0];
+    base.low_carry = low_total[5];
+    base.half_sum = sum[WIDTH-1:5] ^ carry[WIDTH-1:5];
+    base.half_carry = sum[WIDTH-1:5] & carry[WIDTH-1:5];
+    return base;
+  endfunction
+
+  logic  base_clk;
+  base_t block_base;
+
+  // Lane add and clamp. Above bit 5 the carry-save level with the offset o
+  // gives h ^ o and g | (h & o), and the carry out of the low bits goes in at
+  // bit 5 beside the one of the base. Values from 2^24 up clamp to the top,
+  // negative ones to 0.
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic logic [23:0] lane_depth_of(input base_t base, input logic [WIDTH-1:0] offset);
+    logic [5:0]       low_total;
+    logic [WIDTH-1:5] majority;
+    logic [WIDTH-1:5] sum_word;
+    logic [WIDTH-1:5] carry_word;
+    logic [WIDTH-1:5] total;
+    logic [23:0]      depth;
+
+    low_total = {1'b0, base.low} + {1'b0, offset[4:0]};
+    majority = base.half_carry | (base.half_sum & offset[WIDTH-1:5]);
+    sum_word = base.half_sum ^ offset[WIDTH-1:5];
+    carry_word = {majority[WIDTH-2:5], base.low_carry};
+    total = sum_word + carry_word + {{(WIDTH - 6){1'b0}}, low_total[5]};
+
     if (total[WIDTH-1]) begin
       depth = 24'd0;
     end else if (|total[WIDTH-2:29]) begin
@@ -100,6 +139,7 @@ module hsr_interp #(
     end
     return depth;
   endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
   // lane adders
   logic                   depth_enable;
@@ -118,17 +158,14 @@ module hsr_interp #(
     );
 
     always_ff @(posedge base_clk) begin
-      base_sum <= base_sum_next;
-      base_carry <= base_carry_next;
+      block_base <= base_of(base_sum_next, base_carry_next);
     end
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       logic [WIDTH-1:0] offset_wide;
-      logic [WIDTH-1:0] total;
 
       assign offset_wide = {{(WIDTH - 28){pixel_offset[lane][27]}}, pixel_offset[lane]};
-      assign total = csa_sum(base_sum, base_carry, offset_wide) + csa_carry(base_sum, base_carry, offset_wide);
-      assign depth_next[lane] = clamp_depth(total);
+      assign depth_next[lane] = lane_depth_of(block_base, offset_wide);
     end
 
   end else begin : g_half
@@ -168,9 +205,10 @@ module hsr_interp #(
       .gated_clk   (base_clk)
     );
 
+    // The step's low add, XOR and AND are taken in the cycle after issue,
+    // which has time to spare.
     always_ff @(posedge base_clk) begin
-      base_sum <= issue_block ? base_sum_next : next_sum;
-      base_carry <= issue_block ? base_carry_next : next_carry;
+      block_base <= issue_block ? base_of(base_sum_next, base_carry_next) : base_of(next_sum, next_carry);
     end
 
     // Blocks are at least two cycles apart with 8 lanes, so a new base never
@@ -181,11 +219,9 @@ module hsr_interp #(
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       logic [WIDTH-1:0] offset_wide;
-      logic [WIDTH-1:0] total;
 
       assign offset_wide = {{(WIDTH - 28){pixel_offset[2 * lane][27]}}, pixel_offset[2 * lane]};
-      assign total = csa_sum(base_sum, base_carry, offset_wide) + csa_carry(base_sum, base_carry, offset_wide);
-      assign depth_next[lane] = clamp_depth(total);
+      assign depth_next[lane] = lane_depth_of(block_base, offset_wide);
     end
 
   end

@@ -1,6 +1,12 @@
 // Othrys-HSR top level.
+
+// A bench cannot override a parameter, so the lane count comes from a define
+`ifndef HSR_LANES
+`define HSR_LANES 8
+`endif
+
 module othrys_hsr #(
-  parameter int LANES = 8
+  parameter int LANES = `HSR_LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -841,6 +841,30 @@ module othrys_hsr_tb;
     drain("stencil first write");
   endtask
 
+  // Interpolated depth against the exact clear depth. Every pixel of each
+  // tile is tested against the tile-start's zclear, with no depth write, so
+  // a depth one unit off the model's changes which pixels take the tag.
+  task automatic case_interpolation();
+    hsr_random values = new(seed + 500);
+    header_t   header;
+    logic [2:0] functions [3] = '{FUNC_EQUAL, FUNC_LESS, FUNC_GEQUAL};
+    for (int tile = 0; tile < 24; tile++) begin
+      int depth = values.range(4096, 24'hFFFFFF - 4096);
+      int slope = (tile % 3 == 2) ? 4096 : 64;
+      source.push(tile_start(16'(900 + tile), 24'(depth)));
+      header = default_header(10'd0);
+      header.a = 24'(values.range(-slope, slope));
+      header.b = 24'(values.range(-slope, slope));
+      header.c = 32'(16 * depth + values.range(-16, 15));
+      header.zfunc = functions[tile % 3];
+      header.zwrite = 1'b0;
+      source.push(header_record(header));
+      for (int index = 0; index < 64; index++) source.push(block_record(6'(index), 16'hFFFF, index == 63));
+    end
+    source.push(frame_end());
+    drain("interpolation");
+  endtask
+
   // R8: every drop code, error registers, later results against the model
   task automatic case_error_records();
     header_t header;
@@ -1309,6 +1333,7 @@ module othrys_hsr_tb;
     if (only == "" || only == "reuse") case_slot_reuse();
     if (only == "" || only == "pixel") case_repeated_pixel();
     if (only == "" || only == "stencil") case_stencil_first_write();
+    if (only == "" || only == "interpolation") case_interpolation();
     if (only == "" || only == "errors") case_error_records();
     if (only == "" || only == "empty") case_empty_tiles();
     if (only == "" || only == "registers") case_registers();
