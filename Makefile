@@ -6,15 +6,16 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD       ?= $(PROJECT_DIR)/build/othrys_hsr
 RTL_DIR     ?= $(PROJECT_DIR)/rtl
 NUM_CORES   ?= 8
-# Detailed routing is most of the run and is left alone on the machine, so it
-# gets more threads; the ECO shares the machine with a sign-off run. Each
-# count is fixed, since the router's result follows it.
+# Detailed routing, in its own stage and again in the ECO, is most of the
+# run and is left alone on the machine, so it gets more threads. Each count
+# is fixed, since the router's result follows it.
 CORES_detail_route ?= 12
-CORES_eco ?= 8
+CORES_eco ?= 12
 
 # Scripts that some stages source besides their own
 INPUTS_clock_split = $(PROJECT_DIR)/flow/buffer.tcl
 INPUTS_global_route = $(PROJECT_DIR)/flow/buffer.tcl
+INPUTS_route_repair = $(PROJECT_DIR)/flow/route_rc.tcl
 INPUTS_eco = $(PROJECT_DIR)/flow/buffer.tcl $(PROJECT_DIR)/flow/extract.tcl
 FLOW_HOME   ?= /opt/orfs/flow
 OPENROAD    ?= openroad
@@ -40,8 +41,8 @@ RUN_TIME = env time -f 'Elapsed %e s, peak memory %M KB'
 
 .DELETE_ON_ERROR:
 .PHONY: ci synth floorplan tapcell scan_swap pdn global_place scan_stitch \
-  repair_design repair_timing detail_place place cts cts_repair shift_hold clock_split \
-  global_route fill detail_route eco final route ci-flow checks signoff scan-shift four-state views clean FORCE
+  repair_design repair_timing detail_place place cts scan_order cts_repair shift_hold clock_split \
+  global_route route_repair fill detail_route eco final route ci-flow checks signoff scan-shift four-state views clean FORCE
 
 # A stage restarts when the content of its inputs changes. Each stamp holds
 # the hashes of the stage's inputs and is rewritten only when they differ,
@@ -107,14 +108,16 @@ $(1): $(BUILD)/$(3).odb
 endef
 
 $(eval $(call tree_stage,cts,4_5_detail_place,5_1_cts))
-$(eval $(call tree_stage,cts_repair,5_1_cts,5_2_cts_repair))
+$(eval $(call tree_stage,scan_order,5_1_cts,5_1_scan_order))
+$(eval $(call tree_stage,cts_repair,5_1_scan_order,5_2_cts_repair))
 $(eval $(call tree_stage,shift_hold,5_2_cts_repair,5_3_shift_hold))
 $(eval $(call tree_stage,clock_split,5_3_shift_hold,5_4_clock_split))
 $(eval $(call tree_stage,global_route,5_4_clock_split,6_1_global_route))
-$(eval $(call stage,fill,6_1_global_route,6_2_fill))
+$(eval $(call tree_stage,route_repair,6_1_global_route,6_1_route_repair))
+$(eval $(call stage,fill,6_1_route_repair,6_2_fill))
 $(eval $(call stage,detail_route,6_2_fill,6_3_detail_route))
 $(eval $(call tree_stage,eco,6_3_detail_route,6_4_eco))
-$(eval $(call stage,final,6_3_detail_route,6_final))
+$(eval $(call stage,final,6_4_eco,6_final))
 
 floorplan: $(BUILD)/2_1_floorplan.odb
 place: $(BUILD)/4_5_detail_place.odb
@@ -152,7 +155,7 @@ views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/othrys_hsr_$(corner).lib)
 # Gate-level simulations: the scan shift through every chain of the final
 # netlist, and the four-state reset run of the synthesized one
 scan-shift: $(BUILD)/6_final.odb
-	BUILD=$(BUILD) bash scripts/scan_shift.sh $(BUILD)/6_final.v
+	BUILD=$(BUILD) CHAIN_LIST=$(BUILD)/reports/scan_chains_ordered.txt bash scripts/scan_shift.sh $(BUILD)/6_final.v
 
 four-state: $(BUILD)/1_synth.odb
 	BUILD=$(BUILD) bash scripts/four_state.sh $(BUILD)/1_synth.v
@@ -164,3 +167,6 @@ signoff:
 # CI: the README's test command
 ci:
 	bash scripts/ci.sh
+
+# Kit-update ECO
+include $(PROJECT_DIR)/eco/eco.mk

@@ -29,6 +29,11 @@ proc load_stage {input} {
   } else {
     read_db $build/$input.odb
   }
+
+  # Flops keep one free site on their right. In run 12 the detailed
+  # router's first pass left 5,580 M2 end-of-line violations at pin access,
+  # mostly where flops of the queue and release maps abut.
+  set_placement_padding -masters SDFH* -right 1
   read_sdc $project/flow/othrys_hsr.sdc
   source $platform/setRC.tcl
   set_dont_use [get_lib_cells $::env(DONT_USE)]

@@ -30,6 +30,11 @@ proc load_corners {input corners {parasitics placement}} {
   } else {
     read_db $build/$input.odb
   }
+
+  # Flops keep one free site on their right. In run 12 the detailed
+  # router's first pass left 5,580 M2 end-of-line violations at pin access,
+  # mostly where flops of the queue and release maps abut.
+  set_placement_padding -masters SDFH* -right 1
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   if {$parasitics eq "placement"} {

@@ -24,6 +24,12 @@ foreach inst [$block getInsts] {
 # its enable loses that much time. Each gate is split by place into clones
 # of at most 16 registers, which a clone drives without a subtree.
 set gate_limit 16
+set far_limit [expr {40.0 * $dbu}]
+set far_clones 0
+proc cluster_center {cluster} {
+  list [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 1}]] / double([llength $cluster])}] \
+    [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 2}]] / double([llength $cluster])}]
+}
 foreach gate [$block getInsts] {
   set master [$gate getMaster]
   if {![string match ICG* [$master getName]]} {
@@ -38,9 +44,6 @@ foreach gate [$block getInsts] {
     }
   }
   set groups [expr {([llength $sinks] + $gate_limit - 1) / $gate_limit}]
-  if {$groups < 2} {
-    continue
-  }
   set columns [expr {int(ceil(sqrt($groups)))}]
   set per_column [expr {int(ceil([llength $sinks] / double($columns)))}]
   set sinks [lsort -real -index 1 $sinks]
@@ -51,10 +54,49 @@ foreach gate [$block getInsts] {
       lappend clusters [lrange $strip $first [expr {$first + $gate_limit - 1}]]
     }
   }
+
+  # Far sinks get clones of their own. In run 12 the two tile_q[6]
+  # registers lay 96 um from the rest of their gate's registers, and their
+  # long leaf wire gave the slowest clock edge and the widest spread.
+  set near {}
+  set far {}
+  foreach cluster $clusters {
+    lassign [cluster_center $cluster] x y
+    set kept {}
+    foreach sink $cluster {
+      if {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y) > $far_limit} {
+        lappend far $sink
+      } else {
+        lappend kept $sink
+      }
+    }
+    if {[llength $kept]} {
+      lappend near $kept
+    }
+  }
+  while {[llength $far]} {
+    set seed [lindex $far 0]
+    set cluster {}
+    set rest {}
+    foreach sink $far {
+      if {[llength $cluster] < $gate_limit && abs([lindex $sink 1] - [lindex $seed 1]) \
+          + abs([lindex $sink 2] - [lindex $seed 2]) <= $far_limit} {
+        lappend cluster $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    lappend near $cluster
+    incr far_clones
+    set far $rest
+  }
+  set clusters $near
+  if {[llength $clusters] < 2} {
+    continue
+  }
   set index 0
   foreach cluster $clusters {
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 1}]] / [llength $cluster]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 2}]] / [llength $cluster]}]
+    lassign [cluster_center $cluster] x y
     if {$index == 0} {
       set clone $gate
     } else {
@@ -76,6 +118,7 @@ foreach gate [$block getInsts] {
     incr index
   }
 }
+puts "cts: $far_clones gate clones for far registers"
 detailed_placement
 
 # Register tree
@@ -232,29 +275,48 @@ for {set round 0} {$round < 2} {incr round} {
 }
 detailed_placement
 
-# Macro offset
-# Delay buffers go in front of the branch until the macros are clocked
-# 60 ps ahead of the flops' mean at SS, to cover the register file's 50 ps
-# hold on every input.
+# Macro lead
+# Each register file is clocked ahead of the flops that drive its inputs, to
+# cover its 50 ps input hold. Delay buffers in front of the branch root bring
+# the macro of least lead down to the target at SS, and delay buffers in
+# front of each leaf bring the others within 10 ps of it. Run 12 set one
+# offset against the mean of all flops, and the macros' own leads at SS then
+# spread from 24 to 80 ps.
 set_propagated_clock [all_clocks]
-proc macro_latency {} {
-  set total 0.0
-  set count 0
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_64x64" *] -filter "name == rclk || name == wclk"] {
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    set total [expr {$total + [lindex [dict get $arrivals clk] 1]}]
-    incr count
+set lead_target 60.0
+set lead_window 10.0
+set macro_flops {}
+foreach cell [get_cells -filter "ref_name == fakeregfile_64x64" *] {
+  set inst [sta::sta_to_db_inst $cell]
+  set leaf [[[[$inst findITerm rclk] getNet] getFirstOutput] getInst]
+  set clock_pins {}
+  foreach start [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only -flat] {
+    if {![get_property $start is_port]} {
+      lappend clock_pins {*}[get_pins -of_objects [get_cells -of_objects $start] -filter "name == CLK"]
+    }
   }
-  sta::time_sta_ui [expr {$total / $count}]
+  dict set macro_flops [$leaf getName] [list $cell $clock_pins]
 }
-set offset_target 60.0
+proc macro_leads {} {
+  global macro_flops
+  set leads {}
+  dict for {leaf item} $macro_flops {
+    lassign $item cell clock_pins
+    set own 0.0
+    foreach name {rclk wclk} {
+      set pin [get_pins -of_objects $cell -filter "name == $name"]
+      set own [expr {$own + [get_property $pin arrival_max_rise] / 2.0}]
+    }
+    set flops [lmap pin $clock_pins {get_property $pin arrival_max_rise}]
+    dict set leads $leaf [expr {[tcl::mathop::+ {*}$flops] / double([llength $flops]) - $own}]
+  }
+  return $leads
+}
 for {set stage 0} {$stage < 40} {incr stage} {
   estimate_parasitics -placement
-  set flops [mean_clock_arrival clk]
-  set macros [macro_latency]
-  set offset [expr {$flops - $macros}]
-  puts [format "cts: flops at %.1f ps, macros at %.1f ps, offset %.1f ps" $flops $macros $offset]
-  if {$offset < $offset_target + 10.0} {
+  set least [tcl::mathfunc::min {*}[dict values [macro_leads]]]
+  puts [format "cts: least macro lead %.1f ps" $least]
+  if {$least < $lead_target + $lead_window} {
     break
   }
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_pins clk_macro_root/A]] \
@@ -262,9 +324,35 @@ for {set stage 0} {$stage < 40} {incr stage} {
     -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu) + 1.0}]] \
     -buffer_name clk_macro_delay_$stage -net_name clk_macro_delay
 }
-if {$offset < $offset_target - 20.0} {
-  error [format "cts: macros only %.1f ps ahead of the flops" $offset]
+# The reference stays that of the first round, since a buffer's step can
+# take a macro below it, and a moving reference would then chase it down.
+# BUFx2 gives steps of about 15 ps at SS.
+set leaf_delays 0
+set reference $least
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set leads [macro_leads]
+  set added 0
+  dict for {leaf lead} $leads {
+    if {$lead <= $reference + $lead_window} {
+      continue
+    }
+    lassign [[[$block findInst $leaf] findITerm A] getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [get_pins $leaf/A]] \
+      -load_pins [get_pins $leaf/A] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${leaf}_delay_[incr leaf_delays] -net_name ${leaf}_delay
+    incr added
+  }
+  puts [format "cts: round %d, %d leaf delay buffers added" $round $added]
+  if {!$added} {
+    break
+  }
 }
+estimate_parasitics -placement
+dict for {leaf lead} [macro_leads] {
+  puts [format "cts: %s lead %.1f ps" [get_full_name [lindex [dict get $macro_flops $leaf] 0]] $lead]
+}
+puts "cts: $leaf_delays leaf delay buffers"
 
 detailed_placement
 check_placement -verbose

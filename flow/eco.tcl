@@ -71,19 +71,15 @@ foreach inst [$block getInsts] {
 # removing the fill first and then estimating from the global routes made
 # repair_design stop with EST-0104 (inconsistent parasitics state), while
 # each of the two alone did not. The fill goes after the repair.
+# scan_en is lifted from its case for the electrical repair, so that its
+# tree is judged with the rest. The timing repair is functional only: a
+# shift-mode repair_timing here stopped with GRT-0703 (no segment at a pin)
+# inside the incremental router on run 12.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
-
-# Shift mode
-# The functional SDC holds scan_en at 0, so the repair stages see its net
-# only as a slew problem: repair_design built it at placement as a chain of
-# BUFx24 repeaters, and on run 12 the shift-mode paths from scan_en through
-# that chain to the SE pins were 3.8 ns short at SS, with edges of about
-# 1 ns at some clock gates' SE pins. A shift-mode repair here stopped in
-# repair_timing with GRT-0703 (no segment at a pin) inside the incremental
-# router, so the ECO repairs the functional mode only. scan_en needs a
-# buffer tree of its own before routing.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 20 -repair_tns 100
 
 # Hold in func
 eco_summary "func, repaired"

@@ -1,5 +1,5 @@
 source $::env(PROJECT_DIR)/flow/common.tcl
-load_stage 6_1_global_route
+load_stage 6_1_route_repair
 
 # Fill goes in before detailed routing, so that the router sees the decap
 # cells and no wire has to move for them.

@@ -1,9 +1,5 @@
 source $::env(PROJECT_DIR)/flow/common.tcl
-load_stage 6_3_detail_route
-# The final stage reads the detailed-route database. The ECO stage
-# (make eco) does not yet reroute in time: on run 12 its router's first pass
-# over the whole die was still at 30% after 12 minutes, so its database is
-# not the one handed off.
+load_stage 6_4_eco
 
 # Database, DEF and netlist
 write_db $build/6_final.odb

@@ -21,8 +21,12 @@ report_stage 6_1_global_route_before_repair
 # Repair on routed wires
 # The incremental router stopped with GRT-0228 on this design, so the repair
 # works from the first routes and the design is routed again after it.
-repair_design
-repair_timing -setup -repair_tns 100
+# The setup margin covers the change from this estimate to extraction
+# (run 12: -16.7 ps here, -55.1 ps at sign-off).
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 40 -repair_tns 100
 # The delay cells give a scan link its hold in one cell where buffers
 # need two or three. Setup repair is done by then, so it never picks them.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]

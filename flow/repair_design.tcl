@@ -11,7 +11,9 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 repair_tie_fanout -separation 5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 5 TIEHIx1_ASAP7_75t_L/H
-repair_design
+# The margins leave room for the change from estimated to extracted wires
+# (run 12: 93 functional pins over the slew limit after extraction).
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 
 estimate_parasitics -placement

@@ -42,7 +42,7 @@ fi
 step signoff signoff run signoff/othrys_hsr.toml -j "$jobs" --record --out build/signoff/othrys_hsr
 
 # Own checks
-step scan_shift bash scripts/scan_shift.sh "$build/6_final.v"
+step scan_shift env CHAIN_LIST="$build/reports/scan_chains_ordered.txt" bash scripts/scan_shift.sh "$build/6_final.v"
 step four_state bash scripts/four_state.sh "$build/1_synth.v"
 for corner in SS TT FF; do
   step "clock_$corner" env CORNER="$corner" ODB="$build/6_final.odb" SPEF="$build/6_final.spef" openroad -no_init -no_splash -threads "$jobs" -exit scripts/check_clock.tcl

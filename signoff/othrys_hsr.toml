@@ -20,6 +20,24 @@ sdc = ["flow/othrys_hsr.sdc"]
 name = "shift"
 sdc = ["flow/othrys_hsr.sdc"]
 
+# The same bench at 16 lanes. A bench may not override a parameter, so the
+# top takes its lane count from HSR_LANES.
+[[extra_bench]]
+top = "othrys_hsr_tb"
+files = ["tb/hsr_model_pkg.sv", "tb/othrys_hsr_tb.sv"]
+defines = ["HSR_LANES=16"]
+plusargs = [
+  "+test=workload",
+  "+test=small",
+  "+test=directed",
+  "+test=random +seed=1",
+  "+test=random +seed=2",
+  "+test=random +seed=3",
+  "+test=random +seed=4",
+  "+test=resets +seed=1",
+  "+test=resets +seed=2",
+]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,297 @@
+# Kit-update ECO on the frozen routed database
+# The banned cells (MAJ, FA, HA, every xp33) are replaced by allowed cells of
+# the same function beside them; then repair with the new wire capacitance
+# at SS, TT and FF in both modes, legalization with the unchanged cells
+# locked, and incremental routing of what changed.
+# Environment: PROJECT_DIR, BUILD (the ECO's build folder), FROZEN_BUILD,
+# KIT_DIR (kit_update's output), DONT_USE, ECO_SETUP_MARGIN (ps, default 20),
+# ECO_SHIFT_SETUP (1: also repair shift-mode setup; default 0)
+source $::env(PROJECT_DIR)/flow/corners.tcl
+source $::env(PROJECT_DIR)/flow/buffer.tcl
+source $project/eco/kit.tcl
+source $project/eco/replace.tcl
+source $project/eco/figures.tcl
+set frozen $::env(FROZEN_BUILD)
+set kit $::env(KIT_DIR)
+set setup_margin 20
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+set start [clock seconds]
+file delete $build/reports/eco_figures.rpt
+proc eco_step {what} {
+  puts [format "eco step: %s at %.1f min" $what [expr {([clock seconds] - $::start) / 60.0}]]
+}
+
+# The repair works on placement estimates (Steiner trees with the kit's
+# wire RC), and the design is routed globally only once, after the repair,
+# by global_route -start_incremental. Tried before: on global routes,
+# repair_design stopped with RSZ-0074 (a route that reaches one pin of two)
+# on nets of the new cells; a second full global_route in the session left
+# nets half routed (slack 110 ps too good); and an estimate from global
+# routes after database edits leaves the edited nets marked, so that the
+# next repair stops with EST-0104 (inconsistent parasitics state). Each
+# edit is followed by a placement estimate, which clears them.
+
+# Legalization in which only new and resized cells move: every other cell
+# is LOCKED for detailed_placement and PLACED again after it
+proc eco_legalize {} {
+  global before
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# The frozen final database, with the kit's layer RC on top of the platform's
+# (load_corners sources setRC.tcl and sets the clock wires to M5)
+load_corners $frozen/6_final.odb {SS TT FF}
+source $kit/setRC_kit.tcl
+set_wire_rc -clock -layer M5
+# The flow's flop padding (one site right of each SDFH, since run 13) is not
+# in a database placed without it, such as run 12's: detailed_placement's
+# check then fails on the locked flops (DPL-0033, 4,729 padding failures).
+# The ECO moves no flop, so it legalizes without padding.
+set_placement_padding -masters SDFH* -right 0
+
+# Don't-use: the project's list and the banned cells
+set channel [open $kit/banned_cells.txt r]
+set banned [lsearch -all -inline -not [split [string trim [read $channel]] "\n"] {}]
+close $channel
+set banned_lib {}
+foreach cell $banned {
+  lappend banned_lib {*}[get_lib_cells -quiet */$cell]
+}
+set_dont_use $banned_lib
+set allowed {}
+foreach cell [kit_liberty_cells] {
+  if {$cell in $banned} {
+    continue
+  }
+  set barred 0
+  foreach pattern $::env(DONT_USE) {
+    if {[string match $pattern $cell]} {
+      set barred 1
+    }
+  }
+  if {!$barred} {
+    lappend allowed $cell
+  }
+}
+puts "eco: [llength $banned] banned cells ([llength $banned_lib] loaded) set don't-use; [llength $allowed] kit cells allowed"
+eco_step loaded
+
+# Every instance as routed
+set block [ord::get_db_block]
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set supply_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    lappend supply_nets [$net getName]
+  }
+}
+
+estimate_parasitics -placement
+eco_figures "frozen, new RC, placement estimate"
+eco_step "estimated"
+
+# Replacement
+set found [kit_banned_instances $banned]
+set names {}
+dict for {master list} $found {
+  lappend names {*}$list
+}
+set units [eco_unit_of $names]
+dict for {unit count} $units {
+  puts "eco: banned instances feeding $unit: $count"
+}
+set replaced [eco_replace_banned $banned $allowed]
+dict for {master count} $replaced {
+  puts "eco: replaced $count $master"
+}
+puts "eco: [llength $::eco_removed] banned instances replaced by [llength $::eco_added] cells"
+set left [kit_banned_instances $banned]
+if {[dict size $left]} {
+  error "eco: banned instances left: $left"
+}
+# The new cells are legalized at once, with every start cell locked, so
+# that the estimates see them where they will stand (stacked at the old
+# origins, their pins shared grid points and the repair stopped with
+# RSZ-0074, a global route that reaches one pin of two). The fill goes now
+# and comes back before the detailed route.
+remove_fillers
+eco_legalize
+estimate_parasitics -placement
+eco_figures "replaced, new RC, placement estimate"
+eco_step replaced
+
+# Repair in func: slew, capacitance and setup at SS, TT and FF
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+eco_figures "func setup repaired"
+eco_step "func setup repaired"
+
+# Shift: scan_en is free, so its network's slew and the chains' hold are
+# repaired here. Shift setup from scan_en (-3.77 ns on run 12, a chain of
+# repeaters from placement) is outside the kit update, and its repair
+# stopped in the incremental router before (GRT-0703, flow/eco.tcl).
+eco_mode shift
+eco_figures "shift, before repair"
+repair_design
+if {[info exists ::env(ECO_SHIFT_SETUP)] && $::env(ECO_SHIFT_SETUP)} {
+  repair_timing -setup -repair_tns 100
+}
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+hold_delay_cells eco_shift_hold 0 60
+estimate_parasitics -placement
+eco_figures "shift repaired"
+eco_step "shift repaired"
+
+# Hold in func, then setup once more for what the hold cells cost
+eco_mode func
+repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+hold_delay_cells eco_hold 0 60
+estimate_parasitics -placement
+set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+eco_figures "func repaired"
+eco_step "func repaired"
+
+# Incremental route from here: the global routes of the repaired design,
+# with the global-route stage's layers and adjustments, then only what
+# legalization moves is routed again at the end
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.45
+global_route -start_incremental
+eco_step "incremental global route started"
+
+# Legalization of the repair's cells: only new and resized cells move
+eco_legalize
+eco_step legalized
+
+# Changes against the frozen database (fill aside)
+proc is_fill {master} {
+  regexp {^(DECAP|FILLER)} $master
+}
+set added 0
+set resized 0
+set moved 0
+set added_by {}
+array set now {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set now($name) 1
+  if {[is_fill $master]} {
+    continue
+  }
+  if {![info exists before($name)]} {
+    incr added
+    dict incr added_by $master
+    continue
+  }
+  if {[lindex $before($name) 0] ne $master} {
+    incr resized
+  } elseif {[lindex $before($name) 1] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set removed_other 0
+foreach name [array names before] {
+  if {![info exists now($name)] && ![is_fill [lindex $before($name) 0]]} {
+    incr removed_other
+  }
+}
+set removed_other [expr {$removed_other - [llength $::eco_removed]}]
+
+# Nets whose pins changed or moved lose their wires
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+      && [lindex $before($name) 1] eq [$inst getLocation]} {
+    continue
+  }
+  if {[is_fill [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend touched [$net getName]
+    }
+  }
+}
+set touched [lsort -unique $touched]
+set destroyed 0
+set unrouted 0
+foreach name $touched {
+  if {$name in $supply_nets} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  } else {
+    incr unrouted
+  }
+}
+puts "eco: [llength $touched] nets touched, $destroyed wires removed, $unrouted new nets"
+
+set report [open $build/reports/eco_changes.rpt w]
+puts $report "Kit-update ECO on $frozen/6_final.odb"
+puts $report "banned instances replaced: [llength $::eco_removed]"
+dict for {master count} $replaced {
+  puts $report "  $master: $count"
+}
+puts $report "banned instances by unit (first register forward):"
+dict for {unit count} $units {
+  puts $report "  $unit: $count"
+}
+puts $report "cells added: $added (replacements [llength $::eco_added], repair and hold cells [expr {$added - [llength $::eco_added]}])"
+dict for {master count} $added_by {
+  puts $report "  $master: $count"
+}
+puts $report "cells removed by repair: $removed_other"
+puts $report "cells resized: $resized"
+puts $report "cells moved: $moved"
+puts $report "nets rerouted: [expr {$destroyed + $unrouted}] ($destroyed wires removed, $unrouted new nets)"
+close $report
+puts [exec cat $build/reports/eco_changes.rpt]
+
+global_route -end_incremental
+eco_step "global route ended"
+
+# Fill before the detailed route, as in the frozen flow, so that the router
+# sees the decap cells
+filler_placement [fill_cells]
+check_placement -verbose
+global_connect
+write_db $build/6_4_eco_placed.odb
+eco_step "filled, placed database written"
+
+detailed_route -output_drc $build/reports/6_4_eco_drc.rpt -verbose 1 -droute_end_iter 8
+eco_step "detailed route"
+save_stage 6_4_eco
+eco_step done
