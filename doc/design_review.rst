@@ -3,7 +3,9 @@ Design review
 
 The plan was read against the requirements before any RTL was written, and
 concrete cases were worked through it by reading and arithmetic. A second
-reading of the plan later added R15 to R18. Each row gives the failing case
+reading of the plan later added R15 to R18, and the records of runs 12
+and 13 added R19 to R27, which are findings about the layout flow and its
+constraints rather than the plan. Each row gives the failing case
 as it stood in the plan, the fix that the design now carries, and the test
 or run that covers it. Test names are the bench runs of the verification
 plan (``+test=NAME``).
@@ -168,3 +170,81 @@ plan (``+test=NAME``).
        values. Masks reach the macro's bit mask only on later writes.
      - ``directed``: stencil 0xFF left behind, clear 0x00, replace 0x05
        under mask 0x0F, at every spacing
+   * - R19
+     - In shift, ``scan_en`` carries input delays on both clocks, and the
+       crossing bound ``set_max_delay -from [get_clocks pclk] -to
+       [get_clocks clk]`` held its ``pclk``-referenced paths into every
+       ``clk`` register to 952 ps: -3.77 ns at SS on run 12.
+     - serious
+     - The crossing bounds name the 44 and 34 crossing registers, so
+       ``scan_en`` is timed against the 10 ns shift period (318cb14).
+     - STA of run 12's routed database with the new SDC: +247.6 ps in
+       shift at SS, func unchanged; no sign-off run yet
+   * - R20
+     - The decrement queue's gate clones, made during the tree, put 281 SE
+       pins on one ``scan_en`` net, and no later repair saw it while the
+       functional SDC held ``scan_en`` at 0: 0.96 ns at SE on run 12.
+     - serious
+     - The repair after the tree, at global route and in the ECO lifts the
+       case of ``scan_en`` (df3d9ff, d286640).
+     - run 13 at global route: worst SE slew 212 ps at SS on placement
+       estimates; no routed run yet
+   * - R21
+     - Run 12's worst path ran from ``u_release.tail_valid`` through the
+       idle AND and the core-register read select into
+       ``u_apb_regs.read_hold[3]``: -55.1 ps at SS.
+     - minor
+     - The status is registered before the read select (da82bfd).
+     - bench, coverage and mutants pass; the path no longer exists at run
+       13's global route
+   * - R22
+     - Run 13's worst path ran from ``u_tag_group.group_type[1]`` through
+       the tile-close event into the 32-bit increment of
+       ``u_core_regs.tile_count[31]``, a chain of 20 OR3 cells: -51.1 ps
+       at global route.
+     - minor
+     - The core-register events are registered before the counters
+       (48f29c1).
+     - bench; not yet laid out
+   * - R23
+     - The global-route estimate read -16.7 ps where extraction read
+       -55.1 ps (run 12). The platform's M7 capacitance is 30% below
+       extraction's.
+     - serious
+     - Fitted layer capacitance after global routing, a second routed
+       repair, and margins derived in the specification (ec1c9b0).
+     - ``runs/rc-correlation-run12.rst``; run 13 at global route
+   * - R24
+     - The two ``tile_q[6]`` registers lay 96 um from their leaf buffer,
+       since gate clones were grouped by count: 62.86 ps clock slew at TT
+       and 107 ps of spread at SS on run 12.
+     - serious
+     - A register over 40 um from its clone group gets a clone of its own
+       (df3d9ff).
+     - run 13: 23 such clones, and no register over 80 um from its driver;
+       no routed run yet
+   * - R25
+     - One offset against all flops left the register files 24 ps to 80 ps
+       ahead of their own flops at SS and 3.6 ps to 48.5 ps at FF (run 12).
+     - serious
+     - Each macro's leaf gets delay buffers until its lead is within 10 ps
+       of the least (df3d9ff).
+     - run 13 at the tree: 57.6 ps to 74.1 ps at SS, estimated; no routed
+       run yet
+   * - R26
+     - Scan chains stitched before the tree link flops up to 21.5 ps apart
+       in clock arrival, which was thought to cause most of the 6,050 hold
+       cells of run 12.
+     - minor
+     - Chains are reordered after the tree from late to early arrival
+       (df3d9ff). Held only in part: most hold endpoints after the tree are
+       functional D pins, and the hold cells fell by about 7%.
+     - run 13 at global route: 5,627 hold cells
+   * - R27
+     - The interpolation lane add and the counter loop kept 15.4 ps and
+       58.5 ps at SS on run 12, under the 60 ps that the kit update needs.
+     - serious
+     - The lane add is split with part of it in the first stage, and the
+       counter loop's select is one-hot from the issue register (48f29c1).
+     - ``interpolation`` directed case; +46.4 ps and +67.0 ps at synthesis;
+       ``scripts/group_slack.tcl`` on a routed run still to come

@@ -1,22 +1,142 @@
-Integration notes
-=================
+Othrys-HSR integration
+======================
 
 Othrys-HSR is one hard block per GPU core. It sits between the rasterizer and
 shading, with a release stream to the parameter buffer manager and an APB
-slave for control. This page lists what the chip needs to provide around it.
+slave for control. The block is 205.20 um by 129.06 um, holds the 18
+``fakeregfile_64x64`` register files and about 73,000 standard cells, and
+runs ``clk`` at 0.952 ns at SS. Ports, records and registers are in the
+interface document (Othrys-HSR interface).
+
+The measured figures here are from run 12 (commit 99d3832), the latest
+routed run.
+Its sign-off run ends ``SIGNOFF OPEN``, so these views are a preliminary
+hand-off. The open items are listed in ``signoff/pending``. The ones that
+matter at the chip are functional setup at SS (-55.1 ps on 26 endpoints)
+and shift-mode setup from ``scan_en`` (-3.77 ns at SS).
+
+Views
+-----
+
+``make final`` and ``make views`` write the views into the build folder
+(``build/othrys_hsr``). They are not committed.
+
+==================  ===========================  ==============================================
+view                file                         how it is made
+==================  ===========================  ==============================================
+layout              ``6_final.gds``              KLayout streams the final DEF with the kit's
+                                                 LVT and SLVT cell layouts
+abstract            ``6_final.lef``              OpenROAD ``write_abstract_lef`` on the final
+                                                 database
+netlist             ``6_final.v``,               OpenROAD ``write_verilog``, flat, without and
+                    ``6_final_pg.v``             with the supply connections
+parasitics          ``6_final.spef``             OpenRCX with the kit's extraction rules,
+                                                 after the DEF and the database are written
+timing, SS/TT/FF    ``views/othrys_hsr_SS.lib``  OpenROAD ``write_timing_model`` on the final
+                    (and ``_TT``, ``_FF``)       database and its SPEF, one session a corner
+constraints, func   ``views/othrys_hsr.sdc``     OpenROAD ``write_sdc`` in the SS session
+==================  ===========================  ==============================================
+
+The layout has empty cells where the register files stand, because the kit
+has no layout for ``fakeregfile_64x64``. The chip must merge the register
+file's own layout there. The sign-off DRC deck found nothing on the 55 of
+273 windows that it draws, and LVS matched every pin and net, but the kit has
+no LVS deck, so no device was extracted.
+
+The abstract gives the block's own shapes on M1 to M9 as obstructions, not
+a full blockage of each layer. It has 324 signal pins and the two supply
+pins.
+
+The Liberty views are written with the functional constraints, so
+``scan_en`` is held at 0 and shift-mode timing is not in them. They hold
+setup and hold checks at the inputs, clock-to-output arcs at the outputs
+and the insertion delay of both clocks, but no power data and no
+``pg_pin`` groups. Their corners are those of the kit's Liberty files:
+
+=======  =======  ===========
+corner   supply   temperature
+=======  =======  ===========
+SS       0.63 V   100 C
+TT       0.70 V   25 C
+FF       0.77 V   0 C
+=======  =======  ===========
+
+The written SDC refers each port budget to a register clock pin inside the
+block (``-reference_pin``), so it serves for timing the block on its own
+netlist. The project's source constraints take the mean clock arrival from
+the sign-off command's Tcl helpers, so they are not handed over.
+
+Not yet built:
+
+* **SPEF per corner.** ``6_final.spef`` is extracted with the one RC model
+  of the kit's rules, and the SS, TT and FF views all read it. A SPEF for
+  each corner will come from the same extraction with a rule set per
+  corner. The kit installs rules for one corner only.
+* **Shift-mode SDC.** Only the functional mode is written. The shift-mode
+  SDC will be written the same way from a session with the shift
+  constraints (both clocks at 10 ns, ``scan_en`` timed with 3 ns of input
+  delay on both clocks).
+
+Supplies
+--------
+
+The block has one supply domain. Its supply pins are straps on M9, which
+run north to south over the whole core:
+
+=====  ======  ======  ==========  =========  ==============================
+pin    use     layer   straps      width      place
+=====  ======  ======  ==========  =========  ==============================
+VDD    power   M9      19          1.6 um     10.8 um pitch, first at
+                                              x = 5.48 um
+VSS    ground  M9      19          1.6 um     10.8 um pitch, first at
+                                              x = 2.28 um
+=====  ======  ======  ==========  =========  ==============================
+
+Each strap runs from y = 1.071 um to y = 127.989 um. M8 and M9 carry only
+power inside the block, and its signals route on M2 to M7. The chip's grid
+must land on every strap. Static IR drop inside the block was 1.11%
+(7.8 mV) on the bench's workload at 125.8 mW, of which 104.3 mW is the
+register files' Liberty power.
+
+Signal pins
+-----------
+
+============================  =====  ======  ==========
+pins                          edge   layer   count
+============================  =====  ======  ==========
+``rast_*``                    west   M4      146
+``shd_*``, ``rel_*``          east   M4      60
+APB, clocks, resets, scan     south  M5      118
+============================  =====  ======  ==========
 
 Clocks
 ------
 
-==========  ==========  ================================================
+``clk`` and ``pclk`` are asynchronous. They meet only in the APB crossing,
+which has its own two-flop synchronizers.
+
+==========  ==========  =====================================================
 clock       period      notes
-==========  ==========  ================================================
+==========  ==========  =====================================================
 ``clk``     0.952 ns    core clock, same clock as the rasterizer, shading
                         and release interfaces
-``pclk``    10 ns       APB clock, asynchronous to ``clk``
-==========  ==========  ================================================
+``pclk``    10 ns       APB clock
+==========  ==========  =====================================================
 
-In scan shift both clocks run at 10 ns.
+In scan shift both clocks run at 10 ns. The block was closed with 30 ps of
+setup and 8 ps of hold uncertainty on both clocks, so the chip's jitter and
+skew at the clock pins must fit in those.
+
+The chip must balance its clock tree against the block's insertion delay.
+The project's clock check measured these mean insertion delays (late
+latency) from the clock pins to the registers:
+
+=========  =========  =========  =========
+clock      SS         TT         FF
+=========  =========  =========  =========
+``clk``    345.6 ps   253.8 ps   202.1 ps
+``pclk``   162.1 ps   117.8 ps   92.7 ps
+=========  =========  =========  =========
 
 Interface timing
 ----------------
@@ -46,24 +166,63 @@ Resets
 synchronized inside the block. Each must be held low for at least 40 ns. The
 two can be asserted in any order. A core reset discards the tile in flight,
 so the rasterizer must restart the frame at a tile-start. ``rast_ready`` is
-low while the core is in reset and in the first cycle after it.
+low while the core is in reset and in the first cycle after it. The reset
+pins are timed only to the first stage of their synchronizers, within one
+core period.
 
-Physical view
--------------
-
-The block's supply pins are its M9 straps. Signal pins are on M4 and M5 along
-the west (rasterizer), east (shading and release) and south (APB, clocks,
-resets, scan) edges. M8 and M9 carry power only. No signal of the block uses
-them.
-
-The 18 ``fakeregfile_64x64`` macros have a typical timing view only. Timing
-figures that rest on them are estimates.
-
-Test
+Scan
 ----
 
-``scan_en`` must be 0 in functional mode. In shift mode all 16 chains
-(``scan_in[15:0]`` to ``scan_out[15:0]``) shift on both clocks at 10 ns, and
-the ``pclk`` flip-flops form a chain of their own. The scan flops of the kit
-have only an inverted output, so a chain can invert the shifted data. The
-stitching stage writes each chain's order and parity to its report.
+``scan_en`` must be 0 in functional mode. In shift mode it is 1, both
+clocks run at 10 ns and every clock gate is open. The flops form 16 chains
+from ``scan_in[N]`` to ``scan_out[N]``:
+
+=========  ========  ===============================
+chains     clock     flops
+=========  ========  ===============================
+0 to 14    ``clk``   804 or 805 each, 12,070 in all
+15         ``pclk``  88
+=========  ========  ===============================
+
+The chains are stitched by place after global placement
+(``flow/scan_stitch.tcl``), and the stitch stage writes each chain's flops
+in order, from ``scan_in`` to ``scan_out``, to
+``reports/scan_chains.txt``. The scan flops of the kit have only an
+inverted output, so a chain of odd length inverts the shifted pattern. A
+flop that samples the other clock or a reset pin never ends a chain.
+
+``scripts/scan_shift.sh`` shifted a pattern through all 16 chains of the
+final netlist and found each of the right length and polarity, and the
+chains of a stopped clock held their data. That run is two-state and has
+no delays. Shift-mode timing is open. ``scan_en`` reaches its loads through
+a chain of repeaters, and setup from it misses by 3.77 ns at SS, 3.48 ns at
+TT and 3.33 ns at FF.
+Until ``scan_en`` gets a buffer tree, the chip cannot shift at 10 ns with
+``scan_en`` switching 3 ns after the clock. Hold passes in shift mode at
+every corner.
+
+Register file model
+-------------------
+
+``fakeregfile_64x64`` has a Liberty view at the typical corner only
+(0.7 V, 25 C), and every corner reads that one view. The SDC derates the
+register file's own delay arcs by 10% (0.90 early, 1.10 late) where the
+characterized cells get 5%. Its setup and hold checks are taken as the
+typical view gives them. These figures rest on that model, so they are
+estimates:
+
+* the read data's clock-to-output and the setup and hold checks of the
+  register file's inputs in all three Liberty views, and every block path
+  that starts or ends at a register file (the counter loop, the depth and
+  tag reads and the write ports)
+* the register files' clock lead over their flops, which covers their
+  50 ps input hold. The project's clock check found it 24.4 ps to 80.0 ps
+  at SS and 3.6 ps to 48.5 ps at FF, under the 30 ps and 15 ps asked at
+  four and seven macros (open).
+* the power on the workload (104.3 mW of the 125.8 mW) and the IR drop
+  computed from it
+
+The FF view therefore has typical register file arcs with a 10% derate,
+not a fast characterization. A register file with views at every corner
+would replace the model and the doubled derate, and the block's timing
+would have to be run again.

@@ -11,7 +11,9 @@ one record per primitive and block, while the next tile is already being
 tested into the other tag-buffer slot.
 
 The block is closed flat as one level, ``othrys_hsr``, in ASAP7 at 1.05 GHz
-(``clk`` = 0.952 ns at SS, 0.63 V, 100 C), with ``LANES`` = 8. The first
+(``clk`` = 0.952 ns at SS, 0.63 V, 100 C), with ``LANES`` = 8. The top takes
+``LANES`` from the define ``HSR_LANES`` (8 when it is not set), because a
+testbench cannot override a parameter. The first
 synthesis at 16 lanes gave 69,637 cells, and 8 lanes came nearer the planned
 50,000 (64,983 placed cells), so a block takes two cycles in the test stage
 and the peak rate is one block every two cycles. Ports, records and registers are
@@ -26,7 +28,7 @@ unit                 job
 ===================  ==============================================================
 input queue          input register at the pins, ``rast_ready`` flop, record decoder
                      and drop rules, header registers, per-lane offsets, slot claim
-interpolation        block base depth in carry-save form, one 3-input add per lane
+interpolation        block base depth in carry-save form, one add and clamp per lane
 depth/stencil lanes  depth and stencil test, stencil operation, merged write data
 depth store          eight depth macros, per-slot depth valid vectors, bypass
 tag store            six tag macros (two slots of three), per-slot valid vectors,
@@ -57,7 +59,8 @@ edge   work
 =====  =====================================================================
 E0     record accepted into the input register
 E1     depth and tag macros register the read address (block index), base
-       depth registered in carry-save form
+       depth registered with its low five bits added and the rest as the
+       XOR and AND of its carry-save sum and carry
 E2     read data and per-lane depth registered
 E3     test result, merged depth/stencil write data and tag write data
        registered, after the bypass mux
@@ -114,7 +117,7 @@ cleared.
 An update reads its word at one edge, its result is registered at the next,
 and the macro is written at the one after. An update can therefore meet two
 older updates of its bank that the macro does not hold yet, and the forward
-mux compares against both. Up to four primitives reach zero in one cycle, one
+select compares against both. Up to four primitives reach zero in one cycle, one
 per bank, while the release port sends at most one a cycle. The release-pending maps
 absorb such bursts. A dense map drains at one tag a cycle (2,048 releases of
 two full maps take 2,048 cycles in the bench). A sparse map drains at about
@@ -181,7 +184,12 @@ The clock tree is built after detailed placement in three steps.
 
 First every clock gate that drives more than 16 registers is split into
 clones of at most 16, grouped by place, with the enable and test enable
-shared. A gate sits ahead of its registers by the depth of its own subtree,
+shared. A register more than 40 um from the centre of its group gets a
+clone of its own, shared with other far registers within 40 um of it. On
+run 12 the two ``tile_q[6]`` registers lay 96 um from the rest of their
+gate's registers, and their long leaf wire gave both the slowest clock edge
+(62.9 ps at TT) and most of the 107 ps ``clk`` spread at SS. On run 13 this
+made 23 more clones. A gate sits ahead of its registers by the depth of its own subtree,
 and its enable path loses exactly that time. On the first tree the queue and
 header gates sat 150 ps to 200 ps into the tree while their registers sat at
 340 ps, and their enables missed setup by up to 240 ps. A clone drives its
@@ -199,14 +207,28 @@ that took 136 buffers and left a ``clk`` spread of 35 ps at SS.
 Last, the register files get a branch of their own: a root buffer by the
 ``clk`` pin, one buffer in the middle of each macro row and one at each
 macro's clock pins. The two clock pins of a macro load 50 fF, so every
-stage is a BUFx12. Delay buffers go in front of the root until the macros
-are clocked about 60 ps ahead of the flops' mean arrival at SS. The register
-file needs 50 ps of hold on every input, and this lead covers it, so the
-roughly 2,500 macro inputs need no hold buffers. The read data gains the
-same time, and the write side loses it on paths that are short. Built from
-buffers, the lead shrinks with the buffers' delay at the fast corner. The
-project's clock check measures it at each corner against the flops that
-drive each macro.
+stage is a BUFx12. The lead of a macro is the mean clock arrival of the
+flops that drive its inputs less its own. Delay buffers go in front of the
+root until the macro of least lead is within 70 ps, and then BUFx2 delay
+buffers go in front of each other macro's leaf until its lead is within
+10 ps of that first figure. On run 12 a single offset against the mean of
+all flops left the macros' own leads between 24 and 80 ps at SS. On run 13
+the branch came out at 57.6 ps to 74.1 ps at placement (29 leaf delay
+buffers). The register file needs 50 ps of hold on every input, and this
+lead covers it, so the roughly 2,500 macro inputs need no hold buffers. The
+read data gains the same time, and the write side loses it on paths that
+are short. Built from buffers, the lead shrinks with the buffers' delay at
+the fast corner, by about 21 ps on run 12, so 60 ps at SS leaves about
+40 ps at FF. The project's clock check measures it at each corner on
+extracted wires and asks for 30 ps to 100 ps at SS and at least 15 ps at
+FF.
+
+The scan chains are stitched by place after global placement, before any
+clock arrival is known. Right after the tree each chain is put in order
+again from late to early clock arrival at FF, in bins of 10 ps, and each bin
+runs up and down the chain's strip as before, so that a link is never
+launched more than about 10 ps ahead of the flop that captures it. The
+chains keep their flops and lengths, and the last flop stays last.
 
 Hold is repaired after the tree at SS and FF together, in the functional
 mode and then in the shift mode, where ``scan_en`` is free. In shift mode
@@ -229,10 +251,15 @@ Floorplan
 The core is a 1.6:1 rectangle, long west to east in the direction of the
 data, sized for 53% utilization (standard cells, with the scan flops' extra
 area, and macros over the core area). The plan's first estimate of 4,800 um2
-of cells gave about 165 um by 103 um. Synthesis at 8 lanes gave 8,743 um2 of
-cells, and the scan swap adds about 900 um2. With the 18 macros (4,214 um2)
-that needs about 26,100 um2 of core at 53%, so the core is 204.3 um by
-127.7 um. Placed, the utilization is 54.3%.
+of cells gave about 165 um by 103 um. At the RTL freeze synthesis gave
+8,497 um2 of cells, and the scan swap adds about 890 um2. With the 18
+macros (4,213 um2) that needs about 25,650 um2 of core at 53%, which at
+1.6:1 on the row and site grid is 203.04 um by 126.90 um (470 rows of 3,760
+sites). The die adds 1.08 um all round, 205.20 um by 129.06 um or
+26,483 um2, and the die-area goal of 26,500 um2 holds it. The outline is
+now pinned in the floorplan script rather than derived from the
+synthesized area, so that a later RTL change cannot move it. Run 13's
+synthesis starts at 52.8% in it.
 
 The macros (8.36 um by 28 um each) stand in two rows of back-to-back pairs,
 one along the north edge and one along the south. Each is placed R0 or MY so
@@ -281,10 +308,13 @@ rasterizer inputs           arrive at 620 ps, about 270 ps left for a buffer,
                             up to 20 um of wire and setup at the input register
 ``rast_ready``              leaves a flop near the west edge, 300 ps to the pin
 SRAM read                   218 ps typical, 240 ps derated, then wire and bypass
-counter loop                3:1 forward mux, field select, 11-bit subtract, zero
+counter loop                one-hot select of two forwarded entries and the four
+                            fields of the macro word, 11-bit subtract, zero
                             detect and write-back register, about 650 ps
-interpolation               7 to 2 carry-save in E0 to E1, carry-save level and
-                            carry-propagate add per lane in E1 to E2
+interpolation               7 to 2 carry-save, 5-bit add and XOR and AND of the
+                            upper bits in E0 to E1, per lane the rest of a
+                            carry-save level, a 29-bit carry-propagate add from
+                            bit 5 and the clamp in E1 to E2
 ==========================  =====================================================
 
 The macros are clocked about 60 ps ahead of the flops that drive them at SS,
@@ -294,3 +324,27 @@ FF, where a hold buffer per macro input may still be needed.
 The interpolation adders and the counter loop keep at least 60 ps of setup
 margin in the frozen design, because the kit update bans the full adders and
 adds 8 to 12% of wire capacitance.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+The flow repairs on estimated wires, and sign-off times extracted ones. On
+run 12 the global-route estimate gave -16.7 ps where extraction gave
+-55.1 ps. Fitted over run 12's 41,559 routed nets, the platform's layer
+capacitance is within 6% on M2 to M6 but 30% low on M7, so the estimates
+after global routing take the fitted values. With them, the 2,140 endpoints
+within 100 ps read on average 17.8 ps below the estimate at extraction
+(sigma 13.0 ps), and the worst of the endpoints that failed at sign-off was
+35.6 ps optimistic. The margins are therefore:
+
+=====================  =========  =========  ==========================
+stage                  setup      hold       slew and capacitance
+=====================  =========  =========  ==========================
+placement              none       none       20%
+clock tree             30 ps      10 ps      20%
+global route (twice)   40 ps      10 ps      20%
+routed ECO             20 ps      3 ps       none (extracted wires)
+=====================  =========  =========  ==========================
+
+The routed ECO works on extracted parasitics, so its margins cover only
+the change that its own rerouting makes.

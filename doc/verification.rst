@@ -176,6 +176,14 @@ Test plan
      - later blocks see 0x05
      - R18
    * - ``directed``
+     - 24 tiles with a random clear depth, each with one full-tile
+       primitive whose plane passes through that depth (slopes up to 64
+       or 4,096, functions equal, less and greater-or-equal, no depth
+       write)
+     - the pixels that take the tag, so a depth one unit off the exact
+       interpolation is seen
+     - interpolation
+   * - ``directed``
      - each drop code, error records inside a primitive, clears
      - ``ERROR_COUNT``, ``ERROR_INFO`` and later results against the model
      - R8
@@ -266,7 +274,10 @@ Runs
 ----
 
 The bench has nine runs, which design.json lists as plusargs entries. The
-sign-off adds ``+period_ns`` last.
+sign-off adds ``+period_ns`` last. The sign-off configuration runs the same
+nine again as a second bench built with ``HSR_LANES=16``, since the bench may
+not override the top's ``LANES`` parameter. Each run prints the lane count it
+read from ``CONFIG`` (``LANES 16``).
 
 ========================  ==================================================
 plusargs                  content
@@ -279,9 +290,10 @@ plusargs                  content
 ========================  ==================================================
 
 ``+case=NAME`` runs one directed case (``boundary``, ``flush``,
-``counter``, ``burst``, ``reuse``, ``pixel``, ``stencil``, ``errors``,
-``empty``, ``registers``, ``rate``, ``claim``, ``operations``,
-``grouping``, ``large``, ``queue``, ``releases``). ``+print_limit=N``
+``counter``, ``burst``, ``reuse``, ``pixel``, ``stencil``,
+``interpolation``, ``errors``, ``empty``, ``registers``, ``rate``,
+``claim``, ``operations``, ``grouping``, ``large``, ``queue``,
+``releases``). ``+print_limit=N``
 prints more than the first 20 errors.
 
 Running the bench
@@ -361,6 +373,14 @@ Three survivors of the general draw and one of the control draw remain:
   and in our patterns the burst takes the same number of cycles. Release
   order is free, so no port check can see it.
 
+When the interpolation base was split into a low add and the XOR and AND
+of the upper sum and carry, the draw took one bit of that XOR stuck at 0.
+It moves the depth of some blocks by 16 units, which the random depth bands
+never bring near a decision, and it survived every run. The
+``interpolation`` case, which tests each pixel against the exact clear
+depth, catches it. It also fails on scratch copies with that bit cleared
+in the issue base only and in the step base only.
+
 We also checked the new checks against hand-made faults in a scratch copy
 of the RTL: a stall threshold one level late and early (the ``rate`` case
 fails with 1,232 cycles for 1,035), a spare slot stuck at 0 and at 1
@@ -418,8 +438,8 @@ signoff`` runs all three on the final database.
 Limits
 ------
 
-* Only the default ``LANES`` runs here, because the bench may not override
-  parameters.
+* Only the 8-lane design is synthesized and laid out. The 16-lane design
+  is checked by the second bench in simulation only.
 * ``rst_n`` clears ``SCRATCH``, so a write cut by a core reset reads 0
   whether it took effect or not. The bench checks that the write is never
   replayed and that an access ending 40 ns or more after the core reset
