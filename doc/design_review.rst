@@ -177,7 +177,7 @@ plan (``+test=NAME``).
        ``clk`` register to 952 ps: -3.77 ns at SS on run 12.
      - serious
      - The crossing bounds name the 44 and 34 crossing registers, so
-       ``scan_en`` is timed against the 10 ns shift period (318cb14).
+       ``scan_en`` is timed against the 10 ns shift period (307f62d).
      - STA of run 12's routed database with the new SDC: +247.6 ps in
        shift at SS, func unchanged; no sign-off run yet
    * - R20
@@ -186,7 +186,7 @@ plan (``+test=NAME``).
        functional SDC held ``scan_en`` at 0: 0.96 ns at SE on run 12.
      - serious
      - The repair after the tree, at global route and in the ECO lifts the
-       case of ``scan_en`` (df3d9ff, d286640).
+       case of ``scan_en`` (57763bc).
      - run 13 at global route: worst SE slew 212 ps at SS on placement
        estimates; no routed run yet
    * - R21
@@ -194,7 +194,7 @@ plan (``+test=NAME``).
        idle AND and the core-register read select into
        ``u_apb_regs.read_hold[3]``: -55.1 ps at SS.
      - minor
-     - The status is registered before the read select (da82bfd).
+     - The status is registered before the read select (aa4deb4).
      - bench, coverage and mutants pass; the path no longer exists at run
        13's global route
    * - R22
@@ -204,7 +204,7 @@ plan (``+test=NAME``).
        at global route.
      - minor
      - The core-register events are registered before the counters
-       (48f29c1).
+       (aa4deb4).
      - bench; not yet laid out
    * - R23
      - The global-route estimate read -16.7 ps where extraction read
@@ -212,7 +212,7 @@ plan (``+test=NAME``).
        extraction's.
      - serious
      - Fitted layer capacitance after global routing, a second routed
-       repair, and margins derived in the specification (ec1c9b0).
+       repair, and margins derived in the specification (57763bc).
      - ``runs/rc-correlation-run12.rst``; run 13 at global route
    * - R24
      - The two ``tile_q[6]`` registers lay 96 um from their leaf buffer,
@@ -220,7 +220,7 @@ plan (``+test=NAME``).
        and 107 ps of spread at SS on run 12.
      - serious
      - A register over 40 um from its clone group gets a clone of its own
-       (df3d9ff).
+       (57763bc).
      - run 13: 23 such clones, and no register over 80 um from its driver;
        no routed run yet
    * - R25
@@ -228,7 +228,7 @@ plan (``+test=NAME``).
        ahead of their own flops at SS and 3.6 ps to 48.5 ps at FF (run 12).
      - serious
      - Each macro's leaf gets delay buffers until its lead is within 10 ps
-       of the least (df3d9ff).
+       of the least (57763bc).
      - run 13 at the tree: 57.6 ps to 74.1 ps at SS, estimated; no routed
        run yet
    * - R26
@@ -237,7 +237,7 @@ plan (``+test=NAME``).
        cells of run 12.
      - minor
      - Chains are reordered after the tree from late to early arrival
-       (df3d9ff). Held only in part: most hold endpoints after the tree are
+       (57763bc). Held only in part: most hold endpoints after the tree are
        functional D pins, and the hold cells fell by about 7%.
      - run 13 at global route: 5,627 hold cells
    * - R27
@@ -245,6 +245,6 @@ plan (``+test=NAME``).
        58.5 ps at SS on run 12, under the 60 ps that the kit update needs.
      - serious
      - The lane add is split with part of it in the first stage, and the
-       counter loop's select is one-hot from the issue register (48f29c1).
+       counter loop's select is one-hot from the issue register (aa4deb4).
      - ``interpolation`` directed case; +46.4 ps and +67.0 ps at synthesis;
        ``scripts/group_slack.tcl`` on a routed run still to come

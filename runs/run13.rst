@@ -1,8 +1,9 @@
 Run 13: closure flow to global route
 ====================================
 
-Run 13 took the flow of commits df3d9ff and ec1c9b0, with the RTL of
-da82bfd (status registered before the read select), from synthesis to the
+Run 13 took the flow of commit 57763bc, with the RTL before aa4deb4 plus
+its first change only (status registered before the read select; this tree
+was never committed on its own), from synthesis to the
 first passes of detailed routing. It was meant as the first closure run
 after run 12 and decided the flow changes below. Its detailed route was
 killed by the kernel's out-of-memory handler an hour in, because a trial
@@ -79,7 +80,7 @@ Flow changes and what they gave
 The worst path at the second repair, -51.1 ps, runs from
 ``u_tag_group.group_type[1]`` through the tile-close event into the 32-bit
 increment of ``u_core_regs.tile_count[31]``, whose carry synthesis built as
-a chain of 20 OR3 cells behind the event. Commit 48f29c1 registers the
+a chain of 20 OR3 cells behind the event. Commit aa4deb4 registers the
 events before the counters.
 
 ===========================  ==================  =====================
@@ -97,16 +98,16 @@ Not checked
 
 No routed database of run 13 exists, so nothing here is judged by the
 sign-off command. The clock figures are estimates at the tree. Run 13
-predates the RTL changes of 48f29c1, which need a new synthesis.
+predates the other RTL changes of aa4deb4, which need a new synthesis.
 
-Run 14: the RTL of 48f29c1 to global route
+Run 14: the RTL of aa4deb4 to global route
 ==========================================
 
-Run 14 took the RTL of 48f29c1 (core-register events registered, the
+Run 14 took the RTL of aa4deb4 (core-register events registered, the
 interpolation lane add split, the counter loop's select registered) with
 run 13's flow, from synthesis to the second global-route repair, to judge
 the RTL changes before any detailed route. The tree is the same as at
-commit a39065b for these stages.
+commit 57763bc for these stages.
 
 .. code-block:: none
 
