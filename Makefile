@@ -42,7 +42,7 @@ RUN_TIME = env time -f 'Elapsed %e s, peak memory %M KB'
 .DELETE_ON_ERROR:
 .PHONY: ci synth floorplan tapcell scan_swap pdn global_place scan_stitch \
   repair_design repair_timing detail_place place cts scan_order cts_repair shift_hold clock_split \
-  global_route route_repair fill detail_route eco final route ci-flow checks signoff scan-shift four-state views clean FORCE
+  global_route route_repair fill detail_route eco final route ci-flow checks signoff scan-shift four-state group-slack views clean FORCE
 
 # A stage restarts when the content of its inputs changes. Each stamp holds
 # the hashes of the stage's inputs and is rewritten only when they differ,
@@ -159,6 +159,12 @@ scan-shift: $(BUILD)/6_final.odb
 
 four-state: $(BUILD)/1_synth.odb
 	BUILD=$(BUILD) bash scripts/four_state.sh $(BUILD)/1_synth.v
+
+# Setup slack of the interpolation adders and the counter loop on the final
+# extraction, against the kit-update margin
+group-slack: $(BUILD)/6_final.odb
+	set -o pipefail; ODB=$< SPEF=$(BUILD)/6_final.spef $(CHECK) $(PROJECT_DIR)/scripts/group_slack.tcl 2>&1 \
+	  | tee $(BUILD)/logs/group_slack.log
 
 # Full sign-off from a clean build, with the project's own checks
 signoff:

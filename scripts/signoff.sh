@@ -52,6 +52,29 @@ done
 step floorplan check check_floorplan "$build/4_5_detail_place.odb"
 step vt_share check vt_share "$build/6_final.odb"
 step cell_count check cell_count "$build/6_final.odb"
+step group_slack make group-slack NUM_CORES="$jobs"
+
+# Kit-update ECO on the frozen build, in a folder of its own
+eco=build/othrys_hsr_eco
+if make eco-final NUM_CORES="$jobs" > "$logs/eco_layout.log" 2>&1; then
+  passed=$((passed + 1))
+  echo "signoff: step eco_layout passed"
+  step eco_signoff signoff run signoff/othrys_hsr_eco.toml -j "$jobs" --out build/signoff/othrys_hsr_eco
+  step eco_banned env ODB="$eco/6_final.odb" BANNED_LIST="$eco/kit/banned_cells.txt" \
+    openroad -no_init -no_splash -exit scripts/banned_cells.tcl
+  step eco_scan_shift env BUILD="$eco" SIM_DIR=build/sims_eco CHAIN_LIST="$build/reports/scan_chains_ordered.txt" bash scripts/scan_shift.sh "$eco/6_final.v"
+  for corner in SS TT FF; do
+    step "eco_clock_$corner" env CORNER="$corner" ODB="$eco/6_final.odb" SPEF="$eco/6_final.spef" openroad -no_init -no_splash -threads "$jobs" -exit scripts/check_clock.tcl
+  done
+  step eco_floorplan check check_floorplan "$eco/6_final.odb"
+  step eco_vt_share check vt_share "$eco/6_final.odb"
+  step eco_cell_count check cell_count "$eco/6_final.odb"
+else
+  failed=$((failed + 1))
+  failures="$failures eco_layout"
+  echo "signoff: step eco_layout FAILED"
+  tail -n 30 "$logs/eco_layout.log"
+fi
 
 echo "signoff: failed steps:${failures:- none}"
 echo "signoff: $passed passed, $failed failed"
