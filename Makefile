@@ -143,14 +143,27 @@ checks: $(BUILD)/4_5_detail_place.odb
 clean:
 	rm -rf $(BUILD)
 
-# Hand-off timing views, one session a corner
+# Hand-off views: a timing model a corner and the constraints of each mode,
+# one session each, and the extraction under each corner's name (the kit has
+# one set of extraction rules, so the three are the same file)
 VIEW_CORNERS = SS TT FF
-$(BUILD)/views/othrys_hsr_%.lib: $(BUILD)/6_final.odb $(PROJECT_DIR)/flow/views.tcl
-	@mkdir -p $(BUILD)/logs
-	set -o pipefail; VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit \
-	  $(PROJECT_DIR)/flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log
+VIEW_MODES = func shift
+VIEW_INPUTS = $(BUILD)/6_final.odb $(PROJECT_DIR)/flow/views.tcl $(PROJECT_DIR)/flow/corners.tcl $(COMMON)
 
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/othrys_hsr_$(corner).lib)
+$(BUILD)/views/othrys_hsr_%.lib: $(VIEW_INPUTS)
+	@mkdir -p $(BUILD)/logs
+	set -o pipefail; VIEW_CORNER=$* $(CHECK) $(PROJECT_DIR)/flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log
+
+$(BUILD)/views/othrys_hsr_%.sdc: $(VIEW_INPUTS)
+	@mkdir -p $(BUILD)/logs
+	set -o pipefail; VIEW_CORNER=SS VIEW_MODE=$* $(CHECK) $(PROJECT_DIR)/flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log
+
+$(BUILD)/views/othrys_hsr_%.spef: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/views
+	cp $(BUILD)/6_final.spef $@
+
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/othrys_hsr_$(corner).lib $(BUILD)/views/othrys_hsr_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(BUILD)/views/othrys_hsr_$(mode).sdc)
 
 # Gate-level simulations: the scan shift through every chain of the final
 # netlist, and the four-state reset run of the synthesized one

@@ -5,7 +5,7 @@
 #   make eco-route    replacement, repair and incremental route (6_4_eco.odb)
 #   make eco-final    database, DEF, netlists, GDS, SPEF, LEF; slack report
 #                     and the banned-cell check of the result
-#   make eco-views    timing views at SS, TT and FF
+#   make eco-views    hand-off views (make views builds them too)
 #   make eco-banned   banned-cell count of the frozen and the ECO database
 # e.g. make eco-final FROZEN_BUILD=/path/run12 ECO_BUILD=/path/eco_trial
 # The flow's own 'eco' target (flow/eco.tcl) keeps its name, so this one is
@@ -107,7 +107,7 @@ $(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/eco_final
 
 eco-final: $(ECO_BUILD)/6_final.odb
 
-# Timing views, one session a corner (flow/views.tcl on the ECO's build)
+# Hand-off views as the frozen build's (flow/views.tcl on the ECO's build)
 $(ECO_STAMPS)/eco_views: $(ECO_BUILD)/6_final.odb FORCE
 	$(call eco_stamp,$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.spef $(PROJECT_DIR)/flow/views.tcl \
 	  $(PROJECT_DIR)/flow/corners.tcl $(COMMON))
@@ -116,7 +116,18 @@ $(ECO_BUILD)/views/othrys_hsr_%.lib: $(ECO_STAMPS)/eco_views
 	set -o pipefail; VIEW_CORNER=$* $(ECO_OPENROAD) $(PROJECT_DIR)/flow/views.tcl 2>&1 \
 	  | tee $(ECO_BUILD)/logs/views_$*.log
 
-eco-views: $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/views/othrys_hsr_$(corner).lib)
+$(ECO_BUILD)/views/othrys_hsr_%.sdc: $(ECO_STAMPS)/eco_views
+	set -o pipefail; VIEW_CORNER=SS VIEW_MODE=$* $(ECO_OPENROAD) $(PROJECT_DIR)/flow/views.tcl 2>&1 \
+	  | tee $(ECO_BUILD)/logs/views_$*.log
+
+$(ECO_BUILD)/views/othrys_hsr_%.spef: $(ECO_STAMPS)/eco_views
+	@mkdir -p $(ECO_BUILD)/views
+	cp $(ECO_BUILD)/6_final.spef $@
+
+views: eco-views
+
+eco-views: $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/views/othrys_hsr_$(corner).lib $(ECO_BUILD)/views/othrys_hsr_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(ECO_BUILD)/views/othrys_hsr_$(mode).sdc)
 
 # The banned-cell check on both databases; the frozen one is expected to fail
 eco-banned:

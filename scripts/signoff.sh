@@ -69,6 +69,7 @@ if make eco-final NUM_CORES="$jobs" > "$logs/eco_layout.log" 2>&1; then
   step eco_floorplan check check_floorplan "$eco/6_final.odb"
   step eco_vt_share check vt_share "$eco/6_final.odb"
   step eco_cell_count check cell_count "$eco/6_final.odb"
+  step views make views NUM_CORES="$jobs"
 else
   failed=$((failed + 1))
   failures="$failures eco_layout"
