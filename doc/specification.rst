@@ -313,8 +313,8 @@ counter loop                one-hot select of two forwarded entries and the four
                             detect and write-back register, about 650 ps
 interpolation               7 to 2 carry-save, 5-bit add and XOR and AND of the
                             upper bits in E0 to E1, per lane the rest of a
-                            carry-save level, a 29-bit carry-propagate add from
-                            bit 5 and the clamp in E1 to E2
+                            carry-save level, a 28-bit Kogge-Stone add and a
+                            select of four clamp cases in E1 to E2
 ==========================  =====================================================
 
 The macros are clocked about 60 ps ahead of the flops that drive them at SS,
@@ -324,6 +324,15 @@ FF, where a hold buffer per macro input may still be needed.
 The interpolation adders and the counter loop keep at least 60 ps of setup
 margin in the frozen design, because the kit update bans the full adders and
 adds 8 to 12% of wire capacitance.
+
+The flow's ABC script maps for the slowest path of the whole design and
+recovers area on every faster one, so a wide add that is not the slowest
+at synthesis comes out as a carry chain of about 20 levels. The lane add
+keeps the nets of each prefix level (``keep``) to hold its tree. In a
+synthesis of the whole design at SS without wires, that took the lane path
+from 704.9 ps and 22 levels to 531.2 ps and 18 levels. The four clamp cases
+(offset sign and the lane's carry into bit 28) are worked out once from the
+base, and a lane selects one by its own carry.
 
 Repair margins
 ~~~~~~~~~~~~~~
