@@ -19,39 +19,47 @@ Views
 -----
 
 ``make final`` and ``make views`` write the views into the build folder
-(``build/othrys_hsr``). They are not committed.
+(``build/othrys_hsr``), and ``make views`` writes the same set for the
+kit-update ECO's build (``build/othrys_hsr_eco``). None of them is
+committed.
 
-==================  ===========================  ==============================================
-view                file                         how it is made
-==================  ===========================  ==============================================
-layout              ``6_final.gds``              KLayout streams the final DEF with the kit's
-                                                 LVT and SLVT cell layouts
-abstract            ``6_final.lef``              OpenROAD ``write_abstract_lef`` on the final
-                                                 database
-netlist             ``6_final.v``,               OpenROAD ``write_verilog``, flat, without and
-                    ``6_final_pg.v``             with the supply connections
-parasitics          ``6_final.spef``             OpenRCX with the kit's extraction rules,
-                                                 after the DEF and the database are written
-timing, SS/TT/FF    ``views/othrys_hsr_SS.lib``  OpenROAD ``write_timing_model`` on the final
-                    (and ``_TT``, ``_FF``)       database and its SPEF, one session a corner
-constraints, func   ``views/othrys_hsr.sdc``     OpenROAD ``write_sdc`` in the SS session
-==================  ===========================  ==============================================
+==================  ================================  ==============================================
+view                file                              how it is made
+==================  ================================  ==============================================
+layout              ``6_final.gds``                   KLayout streams the final DEF with the kit's
+                                                      LVT and SLVT cell layouts
+abstract            ``6_final.lef``                   OpenROAD ``write_abstract_lef`` on the final
+                                                      database
+netlist             ``6_final.v``,                    OpenROAD ``write_verilog``, flat, without and
+                    ``6_final_pg.v``                  with the supply connections
+parasitics          ``views/othrys_hsr_SS.spef``      OpenRCX on the final database, one extraction
+                    (and ``_TT``, ``_FF``)            under each corner's name
+timing, SS/TT/FF    ``views/othrys_hsr_SS.lib``       OpenROAD ``write_timing_model`` on the final
+                    (and ``_TT``, ``_FF``)            database and its SPEF, one session a corner
+constraints         ``views/othrys_hsr_func.sdc``,    OpenROAD ``write_sdc``, one session a mode
+                    ``views/othrys_hsr_shift.sdc``
+==================  ================================  ==============================================
 
 The layout has empty cells where the register files stand, because the kit
 has no layout for ``fakeregfile_64x64``. The chip must merge the register
-file's own layout there. The sign-off DRC deck found nothing on the 55 of
-273 windows that it draws, and LVS matched every pin and net, but the kit has
-no LVS deck, so no device was extracted.
+file's own layout there.
 
 The abstract gives the block's own shapes on M1 to M9 as obstructions, not
-a full blockage of each layer. It has 324 signal pins and the two supply
+a full blockage of each layer, with the signal pins and the two supply
 pins.
+
+The kit installs one set of extraction rules, so the three SPEF files are
+the same extraction. The ECO's build extracts with its updated rules, which
+raise the wire capacitance by 12% on M1 to M3 and by 8% on M4 to M7.
 
 The Liberty views are written with the functional constraints, so
 ``scan_en`` is held at 0 and shift-mode timing is not in them. They hold
 setup and hold checks at the inputs, clock-to-output arcs at the outputs
 and the insertion delay of both clocks, but no power data and no
-``pg_pin`` groups. Their corners are those of the kit's Liberty files:
+``pg_pin`` groups. They are written without the ports' driving cell,
+because ``write_timing_model`` would add the driver's delay to every arc
+and the chip adds its own. Their corners are those of the kit's Liberty
+files:
 
 =======  =======  ===========
 corner   supply   temperature
@@ -61,21 +69,12 @@ TT       0.70 V   25 C
 FF       0.77 V   0 C
 =======  =======  ===========
 
-The written SDC refers each port budget to a register clock pin inside the
-block (``-reference_pin``), so it serves for timing the block on its own
-netlist. The project's source constraints take the mean clock arrival from
-the sign-off command's Tcl helpers, so they are not handed over.
-
-Not yet built:
-
-* **SPEF per corner.** ``6_final.spef`` is extracted with the one RC model
-  of the kit's rules, and the SS, TT and FF views all read it. A SPEF for
-  each corner will come from the same extraction with a rule set per
-  corner. The kit installs rules for one corner only.
-* **Shift-mode SDC.** Only the functional mode is written. The shift-mode
-  SDC will be written the same way from a session with the shift
-  constraints (both clocks at 10 ns, ``scan_en`` timed with 3 ns of input
-  delay on both clocks).
+The written SDC of each mode refers each port budget to a register clock
+pin inside the block (``-reference_pin``), so it serves for timing the block
+on its own netlist. The project's source constraints take the mean clock
+arrival from the sign-off command's Tcl helpers, so they are not handed
+over. In the shift SDC both clocks run at 10 ns and ``scan_en`` is timed
+with 3 ns of input delay on both clocks.
 
 Supplies
 --------
