@@ -309,8 +309,9 @@ rasterizer inputs           arrive at 620 ps, about 270 ps left for a buffer,
 ``rast_ready``              leaves a flop near the west edge, 300 ps to the pin
 SRAM read                   218 ps typical, 240 ps derated, then wire and bypass
 counter loop                one-hot select of two forwarded entries and the four
-                            fields of the macro word, 11-bit subtract, zero
-                            detect and write-back register, about 650 ps
+                            fields of the macro word, 11-bit subtract as a
+                            Kogge-Stone borrow tree, zero detect as an equality
+                            compare beside it, and write-back register
 interpolation               7 to 2 carry-save, 5-bit add and XOR and AND of the
                             upper bits in E0 to E1, per lane the rest of a
                             carry-save level, a 28-bit Kogge-Stone add and a
@@ -332,7 +333,10 @@ keeps the nets of each prefix level (``keep``) to hold its tree. In a
 synthesis of the whole design at SS without wires, that took the lane path
 from 704.9 ps and 22 levels to 531.2 ps and 18 levels. The four clamp cases
 (offset sign and the lane's carry into bit 28) are worked out once from the
-base, and a lane selects one by its own carry.
+base, and a lane selects one by its own carry. The counter loop's
+subtract is built the same way. Its ripple of nine MAJ cells (695.8 ps at
+synthesis) became a kept borrow tree of ten cells (481.9 ps), with no cell
+that the kit update bans.
 
 Repair margins
 ~~~~~~~~~~~~~~
