@@ -248,3 +248,17 @@ plan (``+test=NAME``).
        counter loop's select is one-hot from the issue register (aa4deb4).
      - ``interpolation`` directed case; +46.4 ps and +67.0 ps at synthesis;
        ``scripts/group_slack.tcl`` on a routed run still to come
+   * - R28
+     - Run 14's lane add still had no margin at global route, and the
+       counter loop's subtract was a ripple of nine MAJ cells. The flow's
+       ABC script maps for the slowest path of the whole design and
+       recovers area on faster ones, so both adds came out as carry chains
+       (22 and 15 levels) although Yosys had built Kogge-Stone trees.
+     - serious
+     - Both adds are written as Kogge-Stone trees whose level nets are kept
+       (a2a7bb2 and 211c770), and the clamp cases and the zero
+       detect are computed beside them.
+     - Yosys equivalence of each module (equiv_induct), bench at 8 and 16
+       lanes; full-design synthesis at SS without wires: lane path
+       704.9 ps to 531.2 ps, counter loop 695.8 ps to 481.9 ps; not yet
+       laid out
