@@ -22,7 +22,8 @@ run    commit     LANES   stage reached       WNS ps    TNS ps     hold  overflo
 12     99d3832    8       sign-off run        -55.1     -263       +3.8  0         0        73,145    11,080 (59.8%)
 13     57763bc+   8       global route        -51.1     -155.1     --    0         --       73,614    --
 14     57763bc    8       global route        -15.3     -15.6      --    0         --       72,359    --
-15     4a8f404    8       detailed route      -15.3     -15.6      --    0         2        72,341    --
+15     4a8f404    8       sign-off run        -37.9     -37.9      +3.0  0         0        72,341    11,042
+16     59efc78    8       global route        -20.9     -814.5     --    0         --       72,374    --
 =====  =========  ======  ==================  ========  =========  ====  ========  =====  ========  =======================
 
 ``*`` synthesis count, before placement. ``--`` not run at that stage.
@@ -40,9 +41,10 @@ aa4deb4 with the same flow to global route. Run 13 ran the flow of 57763bc
 with only the first of aa4deb4's RTL changes (the status register), a tree
 that was never committed on its own; hence its ``+``. Run 15 repeated run
 14 from an empty build folder on a new machine, with equal figures to
-global route; its timing is from the second global-route repair and its DRC
-column gives the router's violations in the last pass that ended before its
-session stopped.
+global route. Its detailed route ended clean, and its row gives the
+sign-off run of that database, since its routed ECO did not converge
+(``run15.rst``). Run 16 took the Kogge-Stone adds of a2a7bb2 and 211c770
+to global route, and its timing is from the second global-route repair.
 
 Run 1 took the RTL while its back end was still being written (the tree of
 commit ac9cf4b is close to it), and run 5 an intermediate state between
@@ -61,7 +63,8 @@ before the core-register read select (run 12's worst path), and also
 registers the core-register events (run 13's worst path), splits the
 interpolation lane add and registers the counter loop's select (the
 kit-update margin of 15.4 ps and 58.5 ps on run 12, under the 60 ps
-asked).
+asked). Commits a2a7bb2 and 211c770 keep both adds as Kogge-Stone trees,
+for the same margin (29.4 ps for the interpolation on run 15).
 
 Records:
 
@@ -80,8 +83,14 @@ Records:
   with the RTL of aa4deb4 to global route
 * ``eco-trial-run12.rst``: the kit-update ECO tried on run 12's routed
   database
-* ``run15.rst``: the current flow from an empty build folder into a
-  detailed route that did not end in its session, the placement picture,
-  and the lane add and counter loop rebuilt as kept trees
+* ``run15.rst``: the current flow from an empty build folder to a clean
+  detailed route and its sign-off run, the routed ECO that did not
+  converge, the placement picture, and the lane add and counter loop
+  rebuilt as kept trees
+* ``run15-signoff.txt`` and ``run15-paths.rst``: run 15's sign-off summary
+  and worst paths
+* ``run16.rst``: the Kogge-Stone adds to global route, and the kit-update
+  margin of both runs there
+* ``othrys_hsr_routed.png``: run 15's routed wires
 * ``othrys_hsr_floorplan.png``: run 15's cells by unit at its second
   global-route repair, written by ``scripts/placement_map.py``

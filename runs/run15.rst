@@ -3,13 +3,13 @@ Run 15: the closure flow into detailed routing
 
 Run 15 took the flow of commit 57763bc and the RTL of aa4deb4 (the tree of
 commit 4a8f404) from an empty build folder on a new machine, on eight
-threads and twelve for the router. It was meant to give the first routed
-database and sign-off run of the current RTL and flow. Up to the fill it
-repeats run 14 exactly: the same 62,019 cells at synthesis, the same slack
-at every stage and -15.3 ps on 2 endpoints at the second global-route
-repair, so run 14's record (``run13.rst``) holds for those stages. The
-detailed route had not ended when the session that ran it stopped, so run
-15 has no routed database, no ECO and no sign-off run.
+threads and twelve for the router. Up to the fill it repeats run 14
+exactly: the same 62,019 cells at synthesis, the same slack at every stage
+and -15.3 ps on 2 endpoints at the second global-route repair, so run 14's
+record (``run13.rst``) holds for those stages. The detailed route ended
+clean after the session that started it had stopped, and the build folder
+was kept, so the next session carried on from that database in a copy of
+the same tree. It is the first routed design of the current flow.
 
 .. code-block:: none
 
@@ -36,16 +36,17 @@ pass    violations  minutes
 3       33          35
 4       2           7
 5       2           2
+6       0           14
 ======  ==========  ==========
 
-The seventh pass was still running with 2 violations when the session's
-work was committed, 4 hours 16 minutes into the route; the pass limit is
-eight and the ECO stage mends what the router leaves.
+The seventh pass ended with no violation. The whole route took 4 hours 28
+minutes (48.7 hours of CPU time), with 565,211 um of wire and 800,670
+vias.
 
 The first pass left 20,813 violations (run 12: 21,634; run 13: 21,421),
 5,484 of them M2 end-of-line keep-out at pin access (run 12: 5,580). The
 flop padding of run 13 and the RTL changes of aa4deb4 did not change that.
-Its six passes took 4 hours 15 minutes, against 2 hours 16 minutes for
+Its seven passes took 4 hours 28 minutes, against 2 hours 16 minutes for
 all seven passes of run 12, because the router shared the machine with
 CI and two synthesis experiments (16 hours of CPU time in the first 86
 minutes of pass 1, so about 11.4 of the 12 threads were busy). A frozen
@@ -107,10 +108,71 @@ variant. The bench passes at 8 and 16 lanes, and CI's coverage and mutant
 runs pass with the same survivors as before. No layout run has taken these
 commits.
 
+Sign-off of the routed database
+-------------------------------
+
+``flow/final.tcl`` wrote the final files from the detailed-route database in
+place of the ECO's, and ``signoff run signoff/othrys_hsr.toml -j 2`` judged
+them (``runs/run15-signoff.txt``, worst paths in ``runs/run15-paths.rst``).
+It ran in a copy of the tree, with the pending rows of run 12, and ended
+``SIGNOFF FAIL``: 24 checks pass, and slack, clocks, electrical and record
+do not. Each class of run 12 against this run:
+
+========================  =============================  ============================
+class                     run 12                         run 15, routed
+========================  =============================  ============================
+setup, func, SS           -55.1 ps on 26 endpoints       -37.9 ps on 1 endpoint
+setup, shift              -3.77 ns (SDC error)           met at every corner
+hold                      +3.8 ps at FF                  +3.0 ps at FF
+slew over 320 ps          374 pins (281 SE), SS          118 pins at SS, 28 TT, 35 FF
+clock-pin slew at TT      62.86 ps                       under 60 ps
+clk spread at SS          107.1 ps                       80.0 ps
+macro lead, SS / FF       24.4 to 80.0 / 3.6 to 48.5 ps  26.1 to 77.2 / 13.0 to 39.8 ps
+kit-update margin         15.4 / 58.5 ps                 29.4 / 123.8 ps
+========================  =============================  ============================
+
+The shift-mode and clock-pin slew items now pass, so their pending rows
+fail as stale ("nothing fails under the pending row"), and the record item
+fails because the figures moved from run 12's record. The one setup miss
+runs from ``u_back.u_release.pending[487]`` through five AND gates into
+``u_back.u_core_regs.status_q[3]``. The flop's QN drives 24.9 fF at a 318 ps
+slew. The slew misses are mostly the QN nets of the release map's flops
+(0.32 to 0.46 ns). Four SE pins remain among them, against 281 in run 12.
+``check_clock`` passes at TT and misses at SS (three register files 26.1 to
+29.5 ps ahead, under 30 ps) and at FF (one at 13.0 ps, under 15 ps).
+``group_slack`` gives the interpolation 29.4 ps and the counter loop
+123.8 ps.
+
+Routed ECO
+----------
+
+``flow/eco.tcl`` repaired on the extracted parasitics (18 buffers on 28
+slew nets, two buffers and one Vt swap for setup, two hold buffers), which
+took its own estimate of SS setup from -37.9 ps to +29.4 ps. It touched 48
+nets and removed the wires of 26. The router then went over the whole die
+again and left violations at the kept wires that no pass removed:
+
+.. code-block:: none
+
+   pass 0: 3,466 violations, 67 minutes     pass 1: 3,132 violations, 70 minutes
+   Viol/Layer          M1     M2     M3     M4     V5     M6
+   Metal Spacing     1067   2049      5      2      0      0
+
+The stage puts the fill back only after the router. A second try that
+filled before the router, as the frozen flow does, gave 1,554 M1 and 2,055
+M2 spacing violations after pass 0, so the fill is not the cause. Both were
+stopped. No violation report was written before the stop, so the cause is
+not known yet.
+
+A third try removes the wires of every signal net after the same repair,
+so that the router starts from the guides as in the frozen route. It was
+started late in this session and had not ended when the session's work was
+committed.
+
 Not done
 --------
 
-The detailed route did not finish, so nothing of run 15 is judged by the
-sign-off command, and the ECO on extracted parasitics, the final files,
-``group_slack`` on extraction, the kit-update ECO on the frozen design and
-the views were not run. The next run takes a2a7bb2 and 211c770.
+There is no ECO database, so the final files of run 15 come from its
+detailed route, and no sign-off run has judged a repaired design. The
+kit-update ECO and the views were not run on run 15. The next run takes
+a2a7bb2 and 211c770 (run 16).

@@ -1,0 +1,58 @@
+Run 16: the Kogge-Stone adds to global route
+============================================
+
+Run 16 took commit 59efc78 (the RTL of a2a7bb2 and 211c770, whose lane add
+and counter-loop subtract are kept Kogge-Stone trees) from an empty build
+folder through the fill, on eight threads, beside run 15's routed ECO. Its
+flow is run 15's, so it shows what the two RTL changes do to placement and
+global route. It was not routed, because the machine could not hold its
+detailed route beside run 15's.
+
+.. code-block:: none
+
+   cell_count: 61896 cells (61896 unplaced), 8440.9 um2, 12183 flops, 70 clock gates, 4876 buffers, 0 taps, 18 macros
+   4_5_detail_place: worst slack -0.0 ps, tns -0.1 ps, 2 failing endpoints
+   5_2_cts_repair: worst slack 0.7 ps, tns 0.0 ps, 0 failing endpoints
+   6_1_global_route: worst slack -17.5 ps, tns -453.8 ps, 97 failing endpoints
+   6_1_route_repair_before: worst slack -12.3 ps, tns -659.4 ps, 120 failing endpoints
+   6_1_route_repair: worst slack -20.9 ps, tns -814.5 ps, 127 failing endpoints
+   Total cells:                   72374
+
+Global route has no overflow (M2 at 60.6%, M3 at 48.3%). Synthesis through
+the fill took 89 minutes, sharing the machine.
+
+Kit-update margin
+-----------------
+
+The two groups of ``scripts/group_slack.tcl``, timed at SS on the database
+of the second global-route repair with the flow's fitted layer RC and
+placement estimates (the same script on both runs, not a sign-off figure):
+
+=================  ==============  ==============
+group              run 15          run 16
+=================  ==============  ==============
+interpolation      23.9 ps         97.2 ps
+counter loop       131.5 ps        208.6 ps
+design WNS         23.9 ps         -10.7 ps
+=================  ==============  ==============
+
+Both groups now keep more than the 60 ps asked at this stage. Run 15's
+extraction gave 29.4 ps for the interpolation, 5.5 ps above its estimate
+here.
+
+Worst path
+----------
+
+The worst path after the routed repair is a new one, from
+``u_front.stage_valid[3]`` into the depth store's write data
+(``stored_word[35]``), through a chain of five MAJ cells. The clock tree
+reaches the launching flop at 384.1 ps and the capturing one at 282.9 ps,
+so 101 ps of skew works against it. We have not yet compared it with the
+same path in run 15. The routed repair made the design worse on the fitted RC
+(-12.3 ps on 120 endpoints before it, -20.9 ps on 127 after).
+
+Not done
+--------
+
+Run 16 has no detailed route, ECO or sign-off run. The stage_valid path
+needs the launching flop on an earlier leaf before a route is spent on it.
