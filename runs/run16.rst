@@ -47,12 +47,17 @@ The worst path after the routed repair is a new one, from
 ``u_front.stage_valid[3]`` into the depth store's write data
 (``stored_word[35]``), through a chain of five MAJ cells. The clock tree
 reaches the launching flop at 384.1 ps and the capturing one at 282.9 ps,
-so 101 ps of skew works against it. We have not yet compared it with the
-same path in run 15. The routed repair made the design worse on the fitted RC
-(-12.3 ps on 120 endpoints before it, -20.9 ps on 127 after).
+so 101 ps of skew works against it. The launching flop hangs on the
+register tree (``clk_regs``), which starts behind three delay buffers so
+that the register files lead their flops. The capturing flop sits behind a
+clone of the depth store's clock gate (``u_stored_gate.u_icg_clone30``),
+and that gate is driven from the tree that the builder made for ``clk``
+itself (``clkbuf_*_clk``), which has no such delay. If the other clock gates hang on that tree as well, every path
+from an ungated register into a gated one loses about this much. We have
+not checked the other gates, nor how this path stood in run 15.
 
 Not done
 --------
 
-Run 16 has no detailed route, ECO or sign-off run. The stage_valid path
-needs the launching flop on an earlier leaf before a route is spent on it.
+Run 16 has no detailed route, ECO or sign-off run. The clock gates should
+get the same delay as the ungated registers, before a route is spent on this RTL.
