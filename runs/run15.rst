@@ -164,6 +164,12 @@ M2 spacing violations after pass 0, so the fill is not the cause. Both were
 stopped. No violation report was written before the stop, so the cause is
 not known yet.
 
+A repair by Vt swaps alone would need no routing. ``repair_timing -setup
+-sequence vt_swap`` on the extracted database took SS setup from -37.9 ps
+to +29.4 ps with hold unchanged at +3.0 ps, but two of its five changes
+were upsizes (AND4x1 to AND4x2), whose footprints differ, and swaps do not
+mend the 118 slew pins.
+
 A third try removes the wires of every signal net after the same repair,
 so that the router starts from the guides as in the frozen route. It was
 started late in this session and had not ended when the session's work was
