@@ -47,17 +47,19 @@ The worst path after the routed repair is a new one, from
 ``u_front.stage_valid[3]`` into the depth store's write data
 (``stored_word[35]``), through a chain of five MAJ cells. The clock tree
 reaches the launching flop at 384.1 ps and the capturing one at 282.9 ps,
-so 101 ps of skew works against it. The launching flop hangs on the
-register tree (``clk_regs``), which starts behind three delay buffers so
-that the register files lead their flops. The capturing flop sits behind a
-clone of the depth store's clock gate (``u_stored_gate.u_icg_clone30``),
-and that gate is driven from the tree that the builder made for ``clk``
-itself (``clkbuf_*_clk``), which has no such delay. If the other clock gates hang on that tree as well, every path
-from an ungated register into a gated one loses about this much. We have
-not checked the other gates, nor how this path stood in run 15.
+so 101 ps of skew works against it. The launching flop hangs on the tree
+that the builder made for the ungated registers (``clk_regs``, behind three
+of its ``delaybuf`` cells), and the capturing flop behind a clone of the
+depth store's clock gate (``u_stored_gate.u_icg_clone4``) on the builder's
+``clk`` tree. The tree stage delays a gate clone whose registers run early
+against the ungated registers' mean, one 22 ps step from 16 ps on, and
+gave this clone none. We have not yet found which later stage, or which
+difference between the tree stage's estimate and the global-route one,
+opened the gap.
 
 Not done
 --------
 
-Run 16 has no detailed route, ECO or sign-off run. The clock gates should
-get the same delay as the ungated registers, before a route is spent on this RTL.
+Run 16 has no detailed route, ECO or sign-off run. The gap between gated
+and ungated registers at global route needs its cause found before a route
+is spent on this RTL.
