@@ -45,4 +45,18 @@ proc load_corners {input corners {parasitics placement}} {
   }
   read_sdc $project/flow/othrys_hsr.sdc
   set_dont_use [get_lib_cells $::env(DONT_USE)]
+
+  # Clock tree cells
+  # The repairs leave the tree alone. In run 16, repair_timing at global
+  # route swapped five buffers of the clk tree to SLVT, and the gate
+  # clones below them moved 30 ps ahead of the ungated registers.
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        $inst setDoNotTouch 1
+        break
+      }
+    }
+  }
 }

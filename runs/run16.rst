@@ -53,13 +53,32 @@ of its ``delaybuf`` cells), and the capturing flop behind a clone of the
 depth store's clock gate (``u_stored_gate.u_icg_clone4``) on the builder's
 ``clk`` tree. The tree stage delays a gate clone whose registers run early
 against the ungated registers' mean, one 22 ps step from 16 ps on, and
-gave this clone none. We have not yet found which later stage, or which
-difference between the tree stage's estimate and the global-route one,
-opened the gap.
+gave this clone none.
+
+On placement estimates the capturing register's clock came 16 ps ahead of
+the launching one from the tree stage through the far-sink split, and
+46 ps ahead after the second global-route repair:
+
+=====================  ============  ===========  ============
+database               stage_valid   stored_word  clone4 CLK
+=====================  ============  ===========  ============
+5_1_cts                363.6 ps      347.3 ps     272.9 ps
+5_4_clock_split        363.6 ps      347.3 ps     272.9 ps
+6_1_route_repair       363.8 ps      317.5 ps     243.0 ps
+=====================  ============  ===========  ============
+
+The global-route stage's ``repair_timing`` had swapped five buffers of the
+``clk`` tree above the clone (``clkbuf_0_clk``, ``clkbuf_1_0_0_clk``,
+``clkbuf_2_1_0_clk``, ``clkbuf_4_4_0_clk``, ``clkbuf_leaf_38_clk``) from
+LVT to SLVT. Run 15's routed database has no SLVT cell in its tree. The
+rest of the 101 ps comes from the global-route estimate of the clock nets.
+``flow/corners.tcl`` now marks every cell that drives a clock net
+do-not-touch when a stage after the tree loads its database. On run 16's
+far-sink split database, 3,417 cells were marked, and a setup repair there
+changed 794 cells and none of them.
 
 Not done
 --------
 
-Run 16 has no detailed route, ECO or sign-off run. The gap between gated
-and ungated registers at global route needs its cause found before a route
-is spent on this RTL.
+Run 16 has no detailed route, ECO or sign-off run. The next run restarts
+at the scan reorder, the first stage that reads ``flow/corners.tcl``.
