@@ -171,9 +171,10 @@ were upsizes (AND4x1 to AND4x2), whose footprints differ, and swaps do not
 mend the 118 slew pins.
 
 A third try removes the wires of every signal net after the same repair,
-so that the router starts from the guides as in the frozen route. It was
-started late in this session and had not ended when the session's work was
-committed.
+so that the router starts from the guides as in the frozen route. Its
+first pass ran at the pace of the frozen route's (4,802 violations at 30%,
+against 4,727), so it needs about as long as that route, and it had not
+ended when this record was committed.
 
 Not done
 --------
