@@ -361,3 +361,10 @@ routed ECO             20 ps      3 ps       none (extracted wires)
 
 The routed ECO works on extracted parasitics, so its margins cover only
 the change that its own rerouting makes.
+
+Run 15 left its last global-route repair at -15.3 ps, and extraction gave
+-37.9 ps on the same path (22.6 ps optimistic, inside the spread above).
+Extraction also found 118 pins over the slew limit, most of them loads of
+the release map's flop outputs, although every repair before routing kept
+a 20% slew margin. Both were left to the routed ECO, whose router did not
+converge on run 15.
