@@ -141,7 +141,8 @@ slew. The slew misses are mostly the QN nets of the release map's flops
 ``check_clock`` passes at TT and misses at SS (three register files 26.1 to
 29.5 ps ahead, under 30 ps) and at FF (one at 13.0 ps, under 15 ps).
 ``group_slack`` gives the interpolation 29.4 ps and the counter loop
-123.8 ps.
+123.8 ps. ``scan_shift`` passes through all 16 chains of the final netlist (115 s),
+and ``four_state`` passes on the synthesized one.
 
 Routed ECO
 ----------
