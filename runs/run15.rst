@@ -173,9 +173,11 @@ mend the 118 slew pins.
 
 A third try removes the wires of every signal net after the same repair,
 so that the router starts from the guides as in the frozen route. Its
-first pass ran at the pace of the frozen route's (4,802 violations at 30%,
-against 4,727), so it needs about as long as that route, and it had not
-ended when this record was committed.
+first pass took 60 minutes and left 20,802 violations, 55 of them M1
+spacing, against the frozen route's 20,813 and 53. The M1 and M2 spacing
+violations of the first two tries therefore sat at the kept wires. This
+try needs about as long as the frozen route, and it had not ended when
+this record was committed.
 
 Not done
 --------
