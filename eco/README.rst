@@ -20,7 +20,8 @@ make target            result (in ``ECO_BUILD``)
                        the frozen layout's slack on the old and the new
                        extraction
 ``eco-route``          ``6_4_eco.odb``: replacement, repair, legalization,
-                       fill and incremental route (``eco/eco_route.tcl``);
+                       fill and a detailed route of every signal net
+                       (``eco/eco_route.tcl``);
                        ``reports/eco_changes.rpt`` counts what changed
 ``eco-final``          ``6_final.*`` (odb, DEF, netlists, GDS, SPEF, LEF),
                        ``reports/eco_summary.rpt`` (slack before and

@@ -97,13 +97,6 @@ array set before {}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
-set supply_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    lappend supply_nets [$net getName]
-  }
-}
-
 estimate_parasitics -placement
 eco_figures "frozen, new RC, placement estimate"
 eco_step "estimated"
@@ -220,7 +213,7 @@ foreach name [array names before] {
 }
 set removed_other [expr {$removed_other - [llength $::eco_removed]}]
 
-# Nets whose pins changed or moved lose their wires
+# Nets whose pins changed or moved
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -239,25 +232,29 @@ foreach inst [$block getInsts] {
   }
 }
 set touched [lsort -unique $touched]
-set destroyed 0
 set unrouted 0
 foreach name $touched {
-  if {$name in $supply_nets} {
-    continue
-  }
   set net [$block findNet $name]
-  if {$net eq "NULL"} {
+  if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+
+# Every signal net loses its wires, as in the flow's own ECO stage. On run
+# 15 the router left M1 and M2 spacing violations at kept wires that no
+# pass removed.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
-  } else {
-    incr unrouted
   }
 }
-puts "eco: [llength $touched] nets touched, $destroyed wires removed, $unrouted new nets"
+puts "eco: [llength $touched] nets touched ($unrouted new), $destroyed wires removed"
 
 set report [open $build/reports/eco_changes.rpt w]
 puts $report "Kit-update ECO on $frozen/6_final.odb"
@@ -276,7 +273,8 @@ dict for {master count} $added_by {
 puts $report "cells removed by repair: $removed_other"
 puts $report "cells resized: $resized"
 puts $report "cells moved: $moved"
-puts $report "nets rerouted: [expr {$destroyed + $unrouted}] ($destroyed wires removed, $unrouted new nets)"
+puts $report "nets whose pins changed: [llength $touched] ($unrouted new nets)"
+puts $report "nets rerouted: [expr {$destroyed + $unrouted}] (every signal net: $destroyed wires removed, $unrouted new nets)"
 close $report
 puts [exec cat $build/reports/eco_changes.rpt]
 

@@ -1,5 +1,5 @@
 # ECO on the routed database: timing repair on extracted parasitics, then
-# the router again on what changed and on the nets of its leftover violations
+# the router again on the whole design
 source $::env(PROJECT_DIR)/flow/corners.tcl
 source $::env(PROJECT_DIR)/flow/buffer.tcl
 load_corners 6_3_detail_route {SS FF}
@@ -53,12 +53,6 @@ puts "eco: $drc_count router violations on [llength $violation_nets] nets"
 lassign [eco_summary before] setup_before hold_before
 
 set block [ord::get_db_block]
-set supply_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    lappend supply_nets [$net getName]
-  }
-}
 
 # The ECO always runs, since the shift mode is judged only inside it.
 # Every instance as routed, to find what the repair touches
@@ -108,8 +102,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins changed or moved lose their wires, as do the nets of the
-# router's leftover violations
+# Nets whose pins changed or moved
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -124,14 +117,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set touched [lsort -unique [concat $touched $violation_nets]]
+puts "eco: [llength [lsort -unique [concat $touched $violation_nets]]] nets touched"
+
+# Every signal net loses its wires, and the router starts from the guides as
+# in the frozen route. On run 15 an ECO that kept the unchanged wires left
+# 1,067 M1 and 2,049 M2 spacing violations at them, with or without the
+# fill, that no pass removed. With every wire removed its first pass matched
+# the frozen route's (20,802 violations), at the cost of a full route.
 set destroyed 0
-foreach name $touched {
-  if {$name in $supply_nets} {
-    continue
-  }
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
   set wire [$net getWire]
@@ -140,13 +135,14 @@ foreach name $touched {
     incr destroyed
   }
 }
-puts "eco: [llength $touched] nets touched, $destroyed wires removed"
+puts "eco: $destroyed wires removed"
 global_route -end_incremental
+
+# The fill goes back before the router, as in the frozen flow
+filler_placement [fill_cells]
+check_placement -verbose
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $build/reports/6_4_eco_drc.rpt -verbose 1 -droute_end_iter 8
-
-filler_placement [fill_cells]
-check_placement -verbose
 
 save_stage 6_4_eco

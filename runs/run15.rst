@@ -177,7 +177,8 @@ first pass took 60 minutes and left 20,802 violations, 55 of them M1
 spacing, against the frozen route's 20,813 and 53. The M1 and M2 spacing
 violations of the first two tries therefore sat at the kept wires. This
 try needs about as long as the frozen route, and it had not ended when
-this record was committed.
+this record was committed. ``flow/eco.tcl`` and the kit-update ECO's
+``eco/eco_route.tcl`` now remove every signal wire before their routes.
 
 Not done
 --------
