@@ -255,10 +255,13 @@ plan (``+test=NAME``).
        recovers area on faster ones, so both adds came out as carry chains
        (22 and 15 levels) although Yosys had built Kogge-Stone trees.
      - serious
-     - Both adds are written as Kogge-Stone trees whose level nets are kept
-       (a2a7bb2 and 211c770), and the clamp cases and the zero
-       detect are computed beside them.
+     - Both adds were written as Kogge-Stone trees whose level nets are
+       kept (a2a7bb2 and 211c770), with the clamp cases and the zero
+       detect computed beside them, and then taken out again for release,
+       since a new layout needs a frozen build and two full-reroute ECOs
+       while run 15 is routed; the interpolation margin is a listed miss
      - Yosys equivalence of each module (equiv_induct), bench at 8 and 16
        lanes; full-design synthesis at SS without wires: lane path
-       704.9 ps to 531.2 ps, counter loop 695.8 ps to 481.9 ps; not yet
-       laid out
+       704.9 ps to 531.2 ps, counter loop 695.8 ps to 481.9 ps; run 16 to
+       global route only: 97.2 ps and 208.6 ps estimated (run 15 there:
+       23.9 ps and 131.5 ps); not routed

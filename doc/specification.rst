@@ -309,13 +309,12 @@ rasterizer inputs           arrive at 620 ps, about 270 ps left for a buffer,
 ``rast_ready``              leaves a flop near the west edge, 300 ps to the pin
 SRAM read                   218 ps typical, 240 ps derated, then wire and bypass
 counter loop                one-hot select of two forwarded entries and the four
-                            fields of the macro word, 11-bit subtract as a
-                            Kogge-Stone borrow tree, zero detect as an equality
-                            compare beside it, and write-back register
+                            fields of the macro word, 11-bit subtract, zero
+                            detect and write-back register, about 650 ps
 interpolation               7 to 2 carry-save, 5-bit add and XOR and AND of the
                             upper bits in E0 to E1, per lane the rest of a
-                            carry-save level, a 28-bit Kogge-Stone add and a
-                            select of four clamp cases in E1 to E2
+                            carry-save level, a 29-bit carry-propagate add from
+                            bit 5 and the clamp in E1 to E2
 ==========================  =====================================================
 
 The macros are clocked about 60 ps ahead of the flops that drive them at SS,
@@ -326,17 +325,16 @@ The interpolation adders and the counter loop keep at least 60 ps of setup
 margin in the frozen design, because the kit update bans the full adders and
 adds 8 to 12% of wire capacitance.
 
-The flow's ABC script maps for the slowest path of the whole design and
-recovers area on every faster one, so a wide add that is not the slowest
-at synthesis comes out as a carry chain of about 20 levels. The lane add
-keeps the nets of each prefix level (``keep``) to hold its tree. In a
-synthesis of the whole design at SS without wires, that took the lane path
-from 704.9 ps and 22 levels to 531.2 ps and 18 levels. The four clamp cases
-(offset sign and the lane's carry into bit 28) are worked out once from the
-base, and a lane selects one by its own carry. The counter loop's
-subtract is built the same way. Its ripple of nine MAJ cells (695.8 ps at
-synthesis) became a kept borrow tree of ten cells (481.9 ps), with no cell
-that the kit update bans.
+On run 15's extraction the interpolation keeps 29.4 ps and the counter
+loop 123.8 ps, so the interpolation is short of this margin. The flow's ABC
+script maps for the slowest path of the whole design and recovers area on
+every faster one, so the lane add came out as a carry chain of 22 levels.
+Commits a2a7bb2 and 211c770 rebuilt both adds as Kogge-Stone trees whose
+level nets are kept; run 16 took them to global route only, where the
+estimated margins were 97.2 ps and 208.6 ps. They were taken out again
+(the RTL is run 15's, aa4deb4's), because a new layout needs a frozen build
+of about six hours and two full-reroute ECOs before release, while run 15
+is routed. The kit-update ECO on run 15 shows what the short margin costs.
 
 Repair margins
 ~~~~~~~~~~~~~~

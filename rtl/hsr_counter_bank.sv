@@ -53,10 +53,7 @@ module hsr_counter_bank (
   logic [11:0] written_entry;
   logic        written_clk;
 
-  // Bits 15:12 of every field are written as zero and never read.
-  // verilator lint_off UNUSEDSIGNAL
   logic [63:0] macro_word;
-  // verilator lint_on UNUSEDSIGNAL
   logic [11:0] stored_entry;
   logic [10:0] stored_count;
   logic        stored_closed;
@@ -130,100 +127,29 @@ module hsr_counter_bank (
     .write_mask    (64'hFFFF << (16 * write_tag[1:0]))
   );
 
-  // Entry select. Exactly one term is set. The two forwarded entries come from
-  // registers and only the macro word is late, so the select is kept as two
-  // AND-OR pairs of fields and one of forwarded entries, ORed at the end.
-  (* keep *)
-  logic [11:0] forward_entry;
-  (* keep *)
-  logic [1:0][11:0] field_entry;
-
-  assign forward_entry = ({12{read_from_write}} & write_entry[11:0])
-                       | ({12{read_from_written}} & written_entry);
-  for (genvar pair = 0; pair < 2; pair++) begin : g_field
-    assign field_entry[pair] = ({12{read_field[2 * pair]}} & macro_word[32 * pair +: 12])
-                             | ({12{read_field[2 * pair + 1]}} & macro_word[32 * pair + 16 +: 12]);
+  // Count update and zero detect. Exactly one select term is set.
+  always_comb begin
+    stored_entry = ({12{read_from_write}} & write_entry[11:0])
+                 | ({12{read_from_written}} & written_entry);
+    for (int field = 0; field < 4; field++) begin
+      stored_entry = stored_entry | ({12{read_field[field]}} & macro_word[16 * field +: 12]);
+    end
   end
-  assign stored_entry = forward_entry | field_entry[0] | field_entry[1];
 
   assign stored_count = stored_entry[10:0];
   assign stored_closed = stored_entry[11];
 
-  // Borrow tree of the subtract. The new bits of every level are kept as nets
-  // because ABC, which maps for the slowest path of the whole design, would
-  // otherwise fold the tree back into a ripple of MAJ cells. Only the macro
-  // word is late, as the amount comes from a register.
-  localparam int PREFIX_LEVELS = 4;
-
-  typedef struct packed {
-    logic [9:0] borrow_generate;
-    logic [9:0] borrow_propagate;
-  } prefix_t;
-
-  function automatic prefix_t prefix_level(input prefix_t level, input int span);
-    prefix_t next;
-
-    for (int position = 0; position < 10; position++) begin
-      if (position < span) begin
-        next.borrow_generate[position] = level.borrow_generate[position];
-      end else begin
-        next.borrow_generate[position] = level.borrow_generate[position]
-          | (level.borrow_propagate[position] & level.borrow_generate[position - span]);
-      end
-      if (position < 2 * span) begin
-        next.borrow_propagate[position] = 1'b0;
-      end else begin
-        next.borrow_propagate[position] = level.borrow_propagate[position] & level.borrow_propagate[position - span];
-      end
+  always_comb begin
+    if (read_close) begin
+      result_count = read_amount;
+      result_closed = 1'b1;
+      result_zero = (read_amount == 11'd0);
+    end else begin
+      result_count = stored_count - read_amount;
+      result_closed = stored_closed;
+      result_zero = stored_closed && (stored_count == read_amount);
     end
-    return next;
-  endfunction
-
-  (* keep *)
-  logic [10:0] count_equal;
-  logic        count_match;
-
-  assign count_equal = ~(stored_count ^ read_amount);
-
-  for (genvar step = 0; step <= PREFIX_LEVELS; step++) begin : g_level
-    localparam int GENERATE_LOW = step == 0 ? 0 : 2 ** (step - 1);
-    localparam int PROPAGATE_LOW = 2 ** step;
-
-    // verilator lint_off UNUSEDSIGNAL
-    prefix_t level;
-
-    if (step == 0) begin : g_bit
-      assign level = {~stored_count[9:0] & read_amount[9:0] & {10{!read_close}}, count_equal[9:0]};
-    end else begin : g_span
-      assign level = prefix_level(g_level[step - 1].level, 2 ** (step - 1));
-    end
-
-    (* keep *)
-    logic [9:GENERATE_LOW] borrow_generate;
-
-    assign borrow_generate = level.borrow_generate[9:GENERATE_LOW];
-    if (step > 0 && PROPAGATE_LOW < 10) begin : g_propagate
-      (* keep *)
-      logic [9:PROPAGATE_LOW] borrow_propagate;
-
-      assign borrow_propagate = level.borrow_propagate[9:PROPAGATE_LOW];
-    end
-    // verilator lint_on UNUSEDSIGNAL
   end
-
-  // A close takes the amount as it is. Its borrows are held at zero in the
-  // tree, so the close select comes before the last XOR, off the late path.
-  (* keep *)
-  logic [10:0] count_operand;
-
-  assign count_operand = read_close ? read_amount : ~count_equal;
-  assign result_count = count_operand ^ {g_level[PREFIX_LEVELS].level.borrow_generate, 1'b0};
-
-  // zero detect, in parallel with the subtract
-  assign count_match = stored_closed && (&count_equal);
-
-  assign result_closed = read_close || stored_closed;
-  assign result_zero = read_close ? (read_amount == 11'd0) : count_match;
 
   assign release_next = read_valid && result_zero;
 

@@ -1,12 +1,13 @@
-// Depth interpolation at the pixel centres of a block. In the first stage the
-// block base 2 c + 8 a bx + 8 b by is reduced by carry-save adders to a sum and a
-// carry, and the base registers hold their low five bits added and the rest as
-// their bitwise XOR and AND. In the second stage each lane adds its pixel offset,
-// which holds the rounding constant, with a 28-bit Kogge-Stone add, and picks the
-// clamp to 24 bits by its offset's sign and carry into bit 28 from four cases
-// worked out once from the base. With 8 lanes the base registers take the base
-// plus 2 a for the third stage, so a lane gives pixel 2 m and then 2 m + 1 from the
-// offset of pixel 2 m.
+// Depth interpolation at the pixel centres of a block.
+// The block base 2 c + 8 a bx + 8 b by is seven terms (2 c and three shifted copies
+// each of a and b, picked by the index bits), reduced by carry-save adders to a
+// sum and a carry in the first stage, which adds their low five bits and registers
+// the rest as their bitwise XOR and AND. In the second stage each lane adds its
+// pixel offset, which holds the rounding constant, and shifts and clamps the result
+// to 24 bits. With 8 lanes a lane takes pixel 2 m in the second stage and 2 m + 1 in
+// the third. Pixel 2 m + 1 lies one step right of pixel 2 m, so for it the base
+// registers take the base plus 2 a, and the lane adds the offset of pixel 2 m both
+// times.
 module hsr_interp #(
   parameter int LANES = 16
 ) (
@@ -32,7 +33,6 @@ module hsr_interp #(
 );
 
   localparam int WIDTH = 34;
-  localparam int PREFIX_LEVELS = 5;
 
   function automatic logic [WIDTH-1:0] csa_sum(input logic [WIDTH-1:0] x, input logic [WIDTH-1:0] y, input logic [WIDTH-1:0] z);
     return x ^ y ^ z;
@@ -87,7 +87,8 @@ module hsr_interp #(
 
   // Base registers. The low five bits of the base are added here, and above
   // them the sum and carry are held as their XOR and AND, which is the shared
-  // half of each lane's carry-save level.
+  // half of each lane's carry-save level. The lanes' carry chain then starts
+  // at bit 5, with the carry out of the low bits as its carry-in.
   typedef struct packed {
     logic [WIDTH-1:5] half_sum;
     logic [WIDTH-1:5] half_carry;
@@ -110,77 +111,40 @@ module hsr_interp #(
   logic  base_clk;
   base_t block_base;
 
-  // Clamp cases. Bits 28 to 33 of a lane's total are the sum of the top of
-  // the base, the offset's sign, the carry-save carry out of bit 27 and the
-  // lane's own carry into bit 28. Only that carry comes late, so the clamp is
-  // worked out here for each sign and carry, once for all lanes, and a lane
-  // picks it. Values from 2^24 up clamp to the top, negative ones to 0.
-  typedef struct packed {
-    logic [3:0] pass;
-    logic [3:0] fill;
-    logic [3:0] top_bit;
-  } clamp_t;
-
+  // Lane add and clamp. Above bit 5 the carry-save level with the offset o
+  // gives h ^ o and g | (h & o), and the carry out of the low bits goes in at
+  // bit 5 beside the one of the base. Values from 2^24 up clamp to the top,
+  // negative ones to 0.
   // verilator lint_off UNUSEDSIGNAL
-  function automatic clamp_t clamp_of(input base_t base);
-    clamp_t     clamp;
-    logic [5:0] top;
-    logic [1:0] majority;
-    logic [5:0] total;
+  function automatic logic [23:0] lane_depth_of(input base_t base, input logic [WIDTH-1:0] offset);
+    logic [5:0]       low_total;
+    logic [WIDTH-1:5] majority;
+    logic [WIDTH-1:5] sum_word;
+    logic [WIDTH-1:5] carry_word;
+    logic [WIDTH-1:5] total;
+    logic [23:0]      depth;
 
-    top = base.half_sum[WIDTH-1:28] + {base.half_carry[WIDTH-2:28], 1'b0};
-    majority[0] = base.half_carry[27];
-    majority[1] = base.half_carry[27] | base.half_sum[27];
-    for (int select = 0; select < 4; select++) begin
-      total = top + {6{select[1]}} + {5'd0, majority[select[1]]} + {5'd0, select[0]};
-      clamp.pass[select] = total[5:1] == 5'd0;
-      clamp.fill[select] = !total[5];
-      clamp.top_bit[select] = clamp.pass[select] ? total[0] : !total[5];
+    low_total = {1'b0, base.low} + {1'b0, offset[4:0]};
+    majority = base.half_carry | (base.half_sum & offset[WIDTH-1:5]);
+    sum_word = base.half_sum ^ offset[WIDTH-1:5];
+    carry_word = {majority[WIDTH-2:5], base.low_carry};
+    total = sum_word + carry_word + {{(WIDTH - 6){1'b0}}, low_total[5]};
+
+    if (total[WIDTH-1]) begin
+      depth = 24'd0;
+    end else if (|total[WIDTH-2:29]) begin
+      depth = 24'hFF_FFFF;
+    end else begin
+      depth = total[28:5];
     end
-    return clamp;
-  endfunction
-
-  // Lane words. Up to bit 27 the carry-save level with the offset o gives
-  // h ^ o and g | (h & o), and below bit 5 the words are the base's low bits
-  // and the offset's.
-  function automatic logic [1:0][27:0] lane_words_of(input base_t base, input logic [27:0] offset);
-    logic [26:5] majority;
-
-    majority = base.half_carry[26:5] | (base.half_sum[26:5] & offset[26:5]);
-    return {{base.half_sum[27:5] ^ offset[27:5], base.low}, {majority, base.low_carry, offset[4:0]}};
+    return depth;
   endfunction
   // verilator lint_on UNUSEDSIGNAL
-
-  // one Kogge-Stone level
-  typedef struct packed {
-    logic [27:0] carry_generate;
-    logic [27:0] carry_propagate;
-  } prefix_t;
-
-  function automatic prefix_t prefix_level(input prefix_t level, input int span);
-    prefix_t next;
-
-    for (int position = 0; position < 28; position++) begin
-      if (position < span) begin
-        next.carry_generate[position] = level.carry_generate[position];
-      end else begin
-        next.carry_generate[position] = level.carry_generate[position]
-          | (level.carry_propagate[position] & level.carry_generate[position - span]);
-      end
-      if (position < 2 * span) begin
-        next.carry_propagate[position] = 1'b0;
-      end else begin
-        next.carry_propagate[position] = level.carry_propagate[position] & level.carry_propagate[position - span];
-      end
-    end
-    return next;
-  endfunction
 
   // lane adders
   logic                   depth_enable;
   logic                   depth_clk;
   logic [LANES-1:0][23:0] depth_next;
-  logic [LANES-1:0][27:0] lane_offset;
 
   if (LANES == 16) begin : g_full
 
@@ -197,7 +161,12 @@ module hsr_interp #(
       block_base <= base_of(base_sum_next, base_carry_next);
     end
 
-    assign lane_offset = pixel_offset;
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      logic [WIDTH-1:0] offset_wide;
+
+      assign offset_wide = {{(WIDTH - 28){pixel_offset[lane][27]}}, pixel_offset[lane]};
+      assign depth_next[lane] = lane_depth_of(block_base, offset_wide);
+    end
 
   end else begin : g_half
 
@@ -248,59 +217,13 @@ module hsr_interp #(
       assert (!(issue_block && stage1_block));
     end
 
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_offset
-      assign lane_offset[lane] = pixel_offset[2 * lane];
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      logic [WIDTH-1:0] offset_wide;
+
+      assign offset_wide = {{(WIDTH - 28){pixel_offset[2 * lane][27]}}, pixel_offset[2 * lane]};
+      assign depth_next[lane] = lane_depth_of(block_base, offset_wide);
     end
 
-  end
-
-  // Lane add and clamp. The new bits of every level of the tree are kept as
-  // nets. ABC recovers area up to the slowest path of the whole design and,
-  // left free, folds the tree back into a carry chain of about 20 levels.
-  // A kept net that equals another costs a buffer, so bits 0 and 1, which
-  // lanes can share, are left out, as is the first new generate bit from
-  // level 2 up, which copies the level below because the block base is even.
-  clamp_t clamp;
-
-  assign clamp = clamp_of(block_base);
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [1:0][27:0] words;
-    logic [27:5]      total;
-    logic [1:0]       select;
-
-    assign words = lane_words_of(block_base, lane_offset[lane]);
-
-    for (genvar step = 0; step <= PREFIX_LEVELS; step++) begin : g_level
-      localparam int GENERATE_LOW = step < 2 ? 2 : 2 ** (step - 1) + 1;
-      localparam int PROPAGATE_LOW = step < 2 ? 2 : 2 ** step;
-
-      // verilator lint_off UNUSEDSIGNAL
-      prefix_t level;
-
-      if (step == 0) begin : g_bit
-        assign level = {words[0] & words[1], words[0] ^ words[1]};
-      end else begin : g_span
-        assign level = prefix_level(g_level[step - 1].level, 2 ** (step - 1));
-      end
-
-      (* keep *)
-      logic [27:GENERATE_LOW] carry_generate;
-
-      assign carry_generate = level.carry_generate[27:GENERATE_LOW];
-      if (PROPAGATE_LOW < 28) begin : g_propagate
-        (* keep *)
-        logic [27:PROPAGATE_LOW] carry_propagate;
-
-        assign carry_propagate = level.carry_propagate[27:PROPAGATE_LOW];
-      end
-      // verilator lint_on UNUSEDSIGNAL
-    end
-
-    assign total = g_level[0].level.carry_propagate[27:5] ^ g_level[PREFIX_LEVELS].level.carry_generate[26:4];
-
-    assign select = {lane_offset[lane][27], g_level[PREFIX_LEVELS].level.carry_generate[27]};
-    assign depth_next[lane] = {clamp.top_bit[select], clamp.pass[select] ? total : {23{clamp.fill[select]}}};
   end
 
   hsr_clock_gate u_depth_gate (
