@@ -241,8 +241,9 @@ foreach name $touched {
 }
 
 # Every signal net loses its wires, as in the flow's own ECO stage. On run
-# 15 the router left M1 and M2 spacing violations at kept wires that no
-# pass removed.
+# 15 a route that kept the wires started from M1 and M2 spacing violations
+# at them, which the router's first three passes leave in place (see
+# flow/eco.tcl).
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {

@@ -120,10 +120,14 @@ foreach inst [$block getInsts] {
 puts "eco: [llength [lsort -unique [concat $touched $violation_nets]]] nets touched"
 
 # Every signal net loses its wires, and the router starts from the guides as
-# in the frozen route. On run 15 an ECO that kept the unchanged wires left
-# 1,067 M1 and 2,049 M2 spacing violations at them, with or without the
-# fill, that no pass removed. With every wire removed its first pass matched
-# the frozen route's (20,802 violations), at the cost of a full route.
+# in the frozen route. On run 15 an ECO that kept the unchanged wires had
+# 1,067 M1 and 2,049 M2 spacing violations at them after each of its first
+# two passes, with or without the fill: the router reads its own routed
+# wires back with violations under its rules (50 in a 40 um window of run
+# 15's detailed route), and with routing present its first three passes
+# leave existing wires in place, each at the cost of a full pass. With every
+# wire removed its first pass matched the frozen route's (20,802
+# violations), at the cost of a full route.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {

@@ -162,8 +162,24 @@ again and left violations at the kept wires that no pass removed:
 The stage puts the fill back only after the router. A second try that
 filled before the router, as the frozen flow does, gave 1,554 M1 and 2,055
 M2 spacing violations after pass 0, so the fill is not the cause. Both were
-stopped. No violation report was written before the stop, so the cause is
-not known yet.
+stopped. No violation report was written before the stop.
+
+Both readings of "no pass removed" were too early. OpenROAD's detailed
+router, when the design already holds routing, runs its first three passes
+in its incremental rip-up mode, which routes what is open and leaves the
+existing wires in place; only from the fourth pass on does it rip up the
+nets at violations. Two passes of a kept-wire route could therefore not
+show whether it converges. Where the kept-wire violations come from was
+read on the frozen route's own database: the router's checker
+(``drt::check_drc``, one thread, 5 minutes), run on a 40 x 40 um window
+(x 60 to 100 um, y 40 to 80 um) of ``6_3_detail_route.odb`` as written,
+found 50 violations there (32 end-of-line keep-out, 7 corner spacing, 5
+minimum width of 18 x 9 nm pieces on M3 and M4, 4 metal spacing, 2
+end-of-line spacing), where the router had ended with none. The router's
+wires thus read back with violations under its own rules, and a kept-wire
+ECO starts from them. The sign-off DRC of run 15, on 55 of its 273
+windows, found none in the GDS; whether those pieces reach the GDS
+elsewhere was not checked.
 
 A repair by Vt swaps alone would need no routing. ``repair_timing -setup
 -sequence vt_swap`` on the extracted database took SS setup from -37.9 ps
@@ -176,8 +192,9 @@ so that the router starts from the guides as in the frozen route. Its
 first pass took 60 minutes and left 20,802 violations, 55 of them M1
 spacing, against the frozen route's 20,813 and 53. The M1 and M2 spacing
 violations of the first two tries therefore sat at the kept wires. This
-try needs about as long as the frozen route, and it had not ended when
-this record was committed. ``flow/eco.tcl`` and the kit-update ECO's
+try needs about as long as the frozen route. It was ended with the
+session in its second pass; the next session ran it again from the start
+(below). ``flow/eco.tcl`` and the kit-update ECO's
 ``eco/eco_route.tcl`` now remove every signal wire before their routes.
 
 Not done
