@@ -5,7 +5,8 @@
 # locked, and incremental routing of what changed.
 # Environment: PROJECT_DIR, BUILD (the ECO's build folder), FROZEN_BUILD,
 # KIT_DIR (kit_update's output), DONT_USE, ECO_SETUP_MARGIN (ps, default 20),
-# ECO_SHIFT_SETUP (1: also repair shift-mode setup; default 0)
+# ECO_SHIFT_SETUP (1: also repair shift-mode setup; default 0), ECO_TRIAL (1:
+# stop after the repair, before any route)
 source $::env(PROJECT_DIR)/flow/corners.tcl
 source $::env(PROJECT_DIR)/flow/buffer.tcl
 source $project/eco/kit.tcl
@@ -163,6 +164,13 @@ set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASA
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 eco_figures "func repaired"
 eco_step "func repaired"
+
+# A trial (ECO_TRIAL = 1) ends here, on placement estimates, before any
+# route, to judge the replacement and the repair in minutes
+if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
+  puts "eco: trial ends before the routes (ECO_TRIAL = 1)"
+  exit 0
+}
 
 # Incremental route from here: the global routes of the repaired design,
 # with the global-route stage's layers and adjustments, then only what

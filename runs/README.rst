@@ -89,6 +89,8 @@ Records:
   rebuilt as kept trees
 * ``run15-signoff.txt`` and ``run15-paths.rst``: run 15's sign-off summary
   and worst paths
+* ``eco-trial-run15.rst``: the kit-update ECO's replacement and repair
+  on run 15's final files, to the routes
 * ``run16.rst``: the Kogge-Stone adds to global route, and the kit-update
   margin of both runs there
 * ``othrys_hsr_routed.png``: run 15's routed wires

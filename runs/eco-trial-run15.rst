@@ -1,0 +1,83 @@
+Kit-update ECO trial on run 15
+==============================
+
+What ran
+--------
+
+The kit-update ECO's first stages on run 15's final files as written from
+its detailed-route database (``6_final`` of ``flow/final.tcl`` on
+``6_3_detail_route.odb``, the database that run 15's sign-off run judged),
+from the tree of commit 7ee2889, on one thread beside the routed ECO of
+run 15:
+
+* ``make eco-before FROZEN_BUILD=... ECO_BUILD=... ECO_CORES=1``: the kit
+  update from the installed kit, the frozen layout extracted with the
+  updated rules, and its slack on the old and the new extraction
+  (41 minutes, 4.7 GB).
+* ``eco/eco_route.tcl`` with ``ECO_TRIAL=1``: replacement, repair in both
+  modes, and a stop before any route (22 minutes, 2.7 GB). ``ECO_TRIAL``
+  is new in this commit, for judging the replacement and the repair
+  before a route of four hours.
+
+Nothing was routed, so the slack after replacement and repair is on
+placement estimates only.
+
+Banned instances
+----------------
+
+The kit update bans 105 cell names (210 Liberty cells loaded, in both
+libraries that hold them) and leaves 378 kit cells allowed. Run 15 holds
+657 banned instances, all majority cells, and no full adder, half adder
+or xp33 cell (synthesis runs with an empty adder map):
+
+================  =====
+master            count
+================  =====
+MAJx2 (L)         566
+MAJx2 (SL)        91
+================  =====
+
+By the unit that each feeds within twelve logic levels: interpolation
+230, decrement queue 150, input queue 131, pass halves 62, counter banks
+36, depth store 17, tag group 6, release map 3, none 22. They were
+replaced by 1,971 cells (NAND2, OAI21 and NAND2 for each), and no banned
+instance was left.
+
+Slack
+-----
+
+SS setup in func mode, worst slack (failing endpoints); interpolation and
+counter are the ECO report's groups (``eco/figures.tcl``: every path into
+``u_front.u_interp`` registers, and into the counter banks' registers),
+not ``scripts/group_slack.tcl``'s counter loop alone:
+
+========================================  ==============  =============  =======  =========
+step                                      SS setup ps     interpolation  counter  FF hold
+========================================  ==============  =============  =======  =========
+frozen, old RC, extracted                 -37.9 (1)       29.4           87.8     +3.0
+frozen, new RC, extracted                 -82.8 (1)       16.3           70.5     +1.7
+frozen, new RC, placement estimate        +7.5            7.5            125.8    +9.1
+replaced, new RC, placement estimate      -22.7 (9)       7.4            90.1     +9.1
+func setup repaired, estimate             +10.4           10.4           90.1     +9.1
+func and shift repaired, estimate         +10.4           10.4           90.1     +9.3
+========================================  ==============  =============  =======  =========
+
+Shift mode stays far from its bound: +399.9 ps at SS on the new
+extraction, +425.6 ps on estimates after the replacement.
+
+The updated wire capacitance costs the frozen layout 44.9 ps at its worst
+endpoint (run 15's one miss, ``pending[487]`` to ``status_q[3]``) and
+13.1 ps on the interpolation. The replacement costs 30.2 ps on estimates,
+and the repair wins it back to +10.4 ps, short of its own 20 ps margin.
+
+Weakness found
+--------------
+
+The placement estimate reads the frozen layout's worst endpoint 90.3 ps
+better than the extraction (+7.5 ps against -82.8 ps with the same RC),
+so an ECO that repairs on placement estimates does not see the path that
+fails. The frozen flow's own ECO (``flow/eco.tcl``) repairs on extracted
+parasitics for that reason. The kit-update ECO does not yet, and on this
+trial its route would start with the worst endpoint still failing.
+Repairing on the frozen layout's new-rule extraction (``frozen_kit.spef``,
+which ``eco-before`` writes) is the next change to try, in trial mode.
