@@ -98,6 +98,24 @@ array set before {}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
+
+# First a repair on the frozen layout's extraction with the new rules
+# (frozen_kit.spef, from eco-before). On run 15 the placement estimate read
+# the worst SS endpoint 90.3 ps better than this extraction (+7.5 against
+# -82.8 ps), so a repair on estimates alone did not see the path that fails.
+# The later steps work on placement estimates, since the replacement's new
+# nets have no extraction.
+foreach corner {SS TT FF} {
+  read_spef -corner $corner $build/frozen_kit.spef
+}
+eco_figures "frozen, new RC, extracted"
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+eco_figures "frozen, new RC, extracted, repaired"
+eco_step "repaired on extraction"
+
 estimate_parasitics -placement
 eco_figures "frozen, new RC, placement estimate"
 eco_step "estimated"

@@ -50,7 +50,14 @@ proc load_corners {input corners {parasitics placement}} {
   # The repairs leave the tree alone. In run 16, repair_timing at global
   # route swapped five buffers of the clk tree to SLVT, and the gate
   # clones below them moved 30 ps ahead of the ungated registers.
+  # Clock gates stay free: their masters are all on the don't-use list, so
+  # no repair swaps them, and a do-not-touch gate stops repair_design at
+  # any data net that its enable pin loads (RSZ-3006, seen in the
+  # kit-update ECO on run 15 with the new wire capacitance).
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {

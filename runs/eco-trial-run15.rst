@@ -79,5 +79,43 @@ so an ECO that repairs on placement estimates does not see the path that
 fails. The frozen flow's own ECO (``flow/eco.tcl``) repairs on extracted
 parasitics for that reason. The kit-update ECO does not yet, and on this
 trial its route would start with the worst endpoint still failing.
-Repairing on the frozen layout's new-rule extraction (``frozen_kit.spef``,
-which ``eco-before`` writes) is the next change to try, in trial mode.
+
+Second trial: repair on extraction first
+----------------------------------------
+
+``eco/eco_route.tcl`` now reads the frozen layout's new-rule extraction
+(``frozen_kit.spef``, which ``eco-before`` writes) for the three corners,
+and runs ``repair_design`` (with ``scan_en`` free) and ``repair_timing
+-setup`` on it before the placement estimate, the replacement and the
+rest. Its first try stopped in ``repair_design``:
+
+.. code-block:: none
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_back.g_slot_tile\[1\].u_tile_gate.u_icg/ENA' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net5684
+
+``flow/corners.tcl`` had marked every cell that drives a clock net
+do-not-touch (cfcf1f6), the clock gates too, and a do-not-touch gate's
+enable pin blocks buffering of the data net that it loads. Clock gates are
+now left free: every ICG master is on the don't-use list, so no repair
+swaps them. With that, on one thread (30 minutes, 3.6 GB):
+
+========================================  ==============  =============  =======  =========
+step                                      SS setup ps     interpolation  counter  FF hold
+========================================  ==============  =============  =======  =========
+frozen, new RC, extracted                 -82.8 (1)       16.3           70.5     +1.7
+repaired on that extraction               +13.3           13.3           70.5     -13.5 (2)
+same, placement estimate                  +10.0           10.0           125.8    -3.7 (2)
+replaced, placement estimate              -22.7 (9)       9.9            90.1     -3.7 (2)
+func setup repaired, estimate             +10.4           10.4           90.1     -3.7 (2)
+func and shift repaired, estimate         +10.4           10.4           90.1     +9.3
+========================================  ==============  =============  =======  =========
+
+The repair on extraction inserted 32 buffers on 44 slew nets and 4 on
+setup paths, and resized 6 cells (2 upsizes, 4 Vt swaps); its two FF
+hold misses are repaired by the shift and func hold steps. The 90 ps gap
+between estimate and extraction at the worst endpoint is thus closed
+before the replacement. The adders that the replacement slows are judged
+on estimates only, and the route and the new extraction after it are
+still to come: the interpolation's 10.4 ps on estimates is the figure
+that the 60 ps margin was meant to protect.
