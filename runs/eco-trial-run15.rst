@@ -7,8 +7,8 @@ What ran
 The kit-update ECO's first stages on run 15's final files as written from
 its detailed-route database (``6_final`` of ``flow/final.tcl`` on
 ``6_3_detail_route.odb``, the database that run 15's sign-off run judged),
-from the tree of commit 7ee2889, on one thread beside the routed ECO of
-run 15:
+with the scripts of commit 0004200 (the second trial below: 4fae249), on
+one thread beside the routed ECO of run 15:
 
 * ``make eco-before FROZEN_BUILD=... ECO_BUILD=... ECO_CORES=1``: the kit
   update from the installed kit, the frozen layout extracted with the
