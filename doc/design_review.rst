@@ -4,7 +4,7 @@ Design review
 The plan was read against the requirements before any RTL was written, and
 concrete cases were worked through it by reading and arithmetic. A second
 reading of the plan later added R15 to R18, and the records of runs 12
-and 13 added R19 to R27, which are findings about the layout flow and its
+and 13 added R19 to R27, and those of runs 15 to 17 R28 to R31, which are findings about the layout flow and its
 constraints rather than the plan. Each row gives the failing case
 as it stood in the plan, the fix that the design now carries, and the test
 or run that covers it. Test names are the bench runs of the verification
@@ -179,7 +179,8 @@ plan (``+test=NAME``).
      - The crossing bounds name the 44 and 34 crossing registers, so
        ``scan_en`` is timed against the 10 ns shift period (307f62d).
      - STA of run 12's routed database with the new SDC: +247.6 ps in
-       shift at SS, func unchanged; no sign-off run yet
+       shift at SS, func unchanged; sign-off runs of run 15 and run 17:
+       shift setup +410.9 ps at SS (run 17)
    * - R20
      - The decrement queue's gate clones, made during the tree, put 281 SE
        pins on one ``scan_en`` net, and no later repair saw it while the
@@ -188,7 +189,8 @@ plan (``+test=NAME``).
      - The repair after the tree, at global route and in the ECO lifts the
        case of ``scan_en`` (57763bc).
      - run 13 at global route: worst SE slew 212 ps at SS on placement
-       estimates; no routed run yet
+       estimates; run 17's sign-off run: no SE pin over at SS, but 0.331 ns
+       at FF on the same clones' SE pins (listed in ``signoff/pending``)
    * - R21
      - Run 12's worst path ran from ``u_release.tail_valid`` through the
        idle AND and the core-register read select into
@@ -205,7 +207,8 @@ plan (``+test=NAME``).
      - minor
      - The core-register events are registered before the counters
        (aa4deb4).
-     - bench; not yet laid out
+     - bench; run 17's sign-off run: the path is gone, worst SS setup
+       +22.5 ps elsewhere
    * - R23
      - The global-route estimate read -16.7 ps where extraction read
        -55.1 ps (run 12). The platform's M7 capacitance is 30% below
@@ -213,7 +216,9 @@ plan (``+test=NAME``).
      - serious
      - Fitted layer capacitance after global routing, a second routed
        repair, and margins derived in the specification (57763bc).
-     - ``runs/rc-correlation-run12.rst``; run 13 at global route
+     - ``runs/rc-correlation-run12.rst``; run 13 at global route; held in
+       part: run 15's global route read -15.3 ps where extraction read
+       -37.9 ps, so the routed ECO repairs on extraction (run 17: +22.5 ps)
    * - R24
      - The two ``tile_q[6]`` registers lay 96 um from their leaf buffer,
        since gate clones were grouped by count: 62.86 ps clock slew at TT
@@ -222,15 +227,17 @@ plan (``+test=NAME``).
      - A register over 40 um from its clone group gets a clone of its own
        (57763bc).
      - run 13: 23 such clones, and no register over 80 um from its driver;
-       no routed run yet
+       run 17: TT clock-pin slew 35.7 ps (limit 60), clk spread 81.1 ps at
+       SS (limit 80, listed)
    * - R25
      - One offset against all flops left the register files 24 ps to 80 ps
        ahead of their own flops at SS and 3.6 ps to 48.5 ps at FF (run 12).
      - serious
      - Each macro's leaf gets delay buffers until its lead is within 10 ps
        of the least (57763bc).
-     - run 13 at the tree: 57.6 ps to 74.1 ps at SS, estimated; no routed
-       run yet
+     - run 13 at the tree: 57.6 ps to 74.1 ps at SS, estimated; run 17:
+       27.3 ps to 78.6 ps at SS and 13.9 ps to 40.6 ps at FF, so four
+       macros at SS and one at FF stay under the lead (listed)
    * - R26
      - Scan chains stitched before the tree link flops up to 21.5 ps apart
        in clock arrival, which was thought to cause most of the 6,050 hold
@@ -247,7 +254,8 @@ plan (``+test=NAME``).
      - The lane add is split with part of it in the first stage, and the
        counter loop's select is one-hot from the issue register (aa4deb4).
      - ``interpolation`` directed case; +46.4 ps and +67.0 ps at synthesis;
-       ``scripts/group_slack.tcl`` on a routed run still to come
+       ``scripts/group_slack.tcl`` on run 17: interpolation 31.8 ps (still
+       short, listed), counter loop 125.7 ps
    * - R28
      - Run 14's lane add still had no margin at global route, and the
        counter loop's subtract was a ripple of nine MAJ cells. The flow's
@@ -265,3 +273,33 @@ plan (``+test=NAME``).
        704.9 ps to 531.2 ps, counter loop 695.8 ps to 481.9 ps; run 16 to
        global route only: 97.2 ps and 208.6 ps estimated (run 15 there:
        23.9 ps and 131.5 ps); not routed
+   * - R29
+     - The routed ECO removed the wires of only the nets it changed, and
+       its router kept about 3,100 M1 and M2 spacing violations at the
+       other wires through two passes of 70 minutes (run 15): the router
+       reads its own wires back with violations under its rules, and with
+       routing present its first three passes leave existing wires in
+       place.
+     - serious
+     - The ECO removes every signal wire and routes from the guides
+       (7b95d68).
+     - run 17: clean after seven passes, 3 h 43 min on fourteen threads;
+       sign-off routing check 0 violations
+   * - R30
+     - The routed ECO's repair_design had no slew margin, and the sign-off
+       extraction found 32 pins over at SS (to 0.373 ns) where the ECO's
+       own extraction found 28 nets (run 17).
+     - minor
+     - Both ECOs keep the 20% slew and capacitance margin of the stages
+       before (this commit).
+     - not yet routed; listed in ``signoff/pending``
+   * - R31
+     - The kit-update ECO repaired on placement estimates, which read run
+       15's worst SS endpoint 90.3 ps better than extraction with the new
+       rules (+7.5 against -82.8 ps).
+     - serious
+     - It repairs on the frozen layout's new-rule extraction first
+       (4fae249); clock gates are no longer do-not-touch, which had
+       stopped that repair (RSZ-3006).
+     - trial on run 15 to the routes: -82.8 ps to +13.3 ps on extraction
+       (``runs/eco-trial-run15.rst``); not yet routed

@@ -110,7 +110,7 @@ foreach corner {SS TT FF} {
 }
 eco_figures "frozen, new RC, extracted"
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 eco_figures "frozen, new RC, extracted, repaired"
@@ -150,8 +150,10 @@ estimate_parasitics -placement
 eco_figures "replaced, new RC, placement estimate"
 eco_step replaced
 
-# Repair in func: slew, capacitance and setup at SS, TT and FF
-repair_design
+# Repair in func: slew, capacitance and setup at SS, TT and FF. Every
+# repair_design keeps the flow's 20% slew and capacitance margin (see
+# flow/eco.tcl).
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 eco_figures "func setup repaired"
 eco_step "func setup repaired"
@@ -162,7 +164,7 @@ eco_step "func setup repaired"
 # stopped in the incremental router before (GRT-0703, flow/eco.tcl).
 eco_mode shift
 eco_figures "shift, before repair"
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 if {[info exists ::env(ECO_SHIFT_SETUP)] && $::env(ECO_SHIFT_SETUP)} {
   repair_timing -setup -repair_tns 100
 }

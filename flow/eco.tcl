@@ -71,7 +71,10 @@ foreach inst [$block getInsts] {
 # inside the incremental router on run 12.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design
+# The same 20% slew and capacitance margin as the stages before: on run 17
+# a repair without it left 32 pins at SS from 0.320 to 0.373 ns on the
+# sign-off run's extraction, most of them on the release map's QN nets
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 20 -repair_tns 100
 

@@ -119,3 +119,19 @@ before the replacement. The adders that the replacement slows are judged
 on estimates only, and the route and the new extraction after it are
 still to come: the interpolation's 10.4 ps on estimates is the figure
 that the 60 ps margin was meant to protect.
+
+Third trial: with the slew margin
+---------------------------------
+
+With the 20% slew and capacitance margin on every ``repair_design`` (as
+the stages before the ECO keep; run 17's sign-off run found 32 slew pins
+that the frozen ECO's repair without it left), same trial mode, one
+thread, 28 minutes: the repair on extraction found 153 slew nets and
+inserted 142 buffers (against 32 on 44 without the margin), plus 3 setup
+buffers and 6 resized cells, and reached +13.3 ps at SS as before. After
+the replacement the repair inserted 2 + 18 buffers and resized 46 cells
+(39 Vt swaps), and the shift-mode hold repair 3 hold buffers. The end
+figures on estimates equal the second trial's: SS setup +10.4 ps,
+interpolation 10.4 ps, counter group 90.1 ps, FF hold +3.3 ps (second
+trial +9.3 ps), shift setup +425.6 ps.
+
