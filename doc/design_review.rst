@@ -291,7 +291,7 @@ plan (``+test=NAME``).
        own extraction found 28 nets (run 17).
      - minor
      - Both ECOs keep the 20% slew and capacitance margin of the stages
-       before (this commit).
+       before (65f42be).
      - not yet routed; listed in ``signoff/pending``
    * - R31
      - The kit-update ECO repaired on placement estimates, which read run

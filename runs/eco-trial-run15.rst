@@ -7,7 +7,7 @@ What ran
 The kit-update ECO's first stages on run 15's final files as written from
 its detailed-route database (``6_final`` of ``flow/final.tcl`` on
 ``6_3_detail_route.odb``, the database that run 15's sign-off run judged),
-with the scripts of commit 0004200 (the second trial below: 4fae249), on
+with the scripts of commit 0004200 (the second trial below: 4fae249, the third 65f42be), on
 one thread beside the routed ECO of run 15:
 
 * ``make eco-before FROZEN_BUILD=... ECO_BUILD=... ECO_CORES=1``: the kit
