@@ -33,7 +33,7 @@ make target            result (in ``ECO_BUILD``)
 
 ``FROZEN_BUILD`` (default: the frozen build folder, ``BUILD``) and
 ``ECO_BUILD`` (default ``build/othrys_hsr_eco``) select the folders. Every
-session runs on twelve threads. ``signoff/othrys_hsr_eco.toml`` judges the
+session runs on fourteen threads. ``signoff/othrys_hsr_eco.toml`` judges the
 result; give it the folders with ``-D eco_build=... -D frozen_build=...``.
 
 The ECO starts from the frozen ``6_final.odb``. It is the hand-off database,

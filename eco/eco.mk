@@ -13,10 +13,10 @@
 
 FROZEN_BUILD ?= $(BUILD)
 ECO_BUILD    ?= $(PROJECT_DIR)/build/othrys_hsr_eco
-# Every ECO session runs on twelve threads, alone on the machine after the
-# frozen build; the router's result follows the
+# Every ECO session runs on fourteen threads, alone on the machine after the
+# frozen build (one core stays free); the router's result follows the
 # count, so it is fixed
-ECO_CORES    := 12
+ECO_CORES    := 14
 # Setup margin of the repair on global-route estimates, in ps; shift-mode
 # setup repair (scan_en) is off unless ECO_SHIFT_SETUP = 1
 ECO_SETUP_MARGIN ?= 20
