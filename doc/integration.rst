@@ -8,12 +8,16 @@ slave for control. The block is 205.20 um by 129.06 um, holds the 18
 runs ``clk`` at 0.952 ns at SS. Ports, records and registers are in the
 interface document (Othrys-HSR interface).
 
-The measured figures here are from run 12 (commit 99d3832), the latest
-routed run.
-Its sign-off run ends ``SIGNOFF OPEN``, so these views are a preliminary
-hand-off. The open items are listed in ``signoff/pending``. The ones that
-matter at the chip are functional setup at SS (-55.1 ps on 26 endpoints)
-and shift-mode setup from ``scan_en`` (-3.77 ns at SS).
+The measured figures here are from run 17, the frozen design's latest
+routed database (``runs/run17.rst``): run 15's build (RTL of commit
+aa4deb4) through the routed ECO. Its sign-off run ends ``SIGNOFF OPEN``,
+so these views are a preliminary hand-off. The open items are listed in
+``signoff/pending``. The ones that matter at the chip are Liberty slew (32
+pins over 320 ps at SS, worst 0.373 ns, which the delay tables cover only
+by extrapolation) and the register files' clock lead over their flops,
+under the project's own limit at four macros at SS and one at FF (see
+`Register file model`_). Setup and hold are met at every corner in both
+modes (+22.5 ps at SS, +1.8 ps hold at FF).
 
 Views
 -----
@@ -133,9 +137,13 @@ latency) from the clock pins to the registers:
 =========  =========  =========  =========
 clock      SS         TT         FF
 =========  =========  =========  =========
-``clk``    345.6 ps   253.8 ps   202.1 ps
-``pclk``   162.1 ps   117.8 ps   92.7 ps
+``clk``    344.7 ps   253.0 ps   201.2 ps
+``pclk``   164.4 ps   119.4 ps   93.8 ps
 =========  =========  =========  =========
+
+These are run 17's, on the one extraction of the kit's rules. The spread of
+``clk`` between its earliest and latest register is 81.1 ps at SS, 61.8 ps
+at TT and 50.3 ps at FF.
 
 Interface timing
 ----------------
@@ -179,26 +187,28 @@ from ``scan_in[N]`` to ``scan_out[N]``:
 =========  ========  ===============================
 chains     clock     flops
 =========  ========  ===============================
-0 to 14    ``clk``   804 or 805 each, 12,070 in all
+0 to 14    ``clk``   806 or 807 each, 12,095 in all
 15         ``pclk``  88
 =========  ========  ===============================
 
 The chains are stitched by place after global placement
-(``flow/scan_stitch.tcl``), and the stitch stage writes each chain's flops
-in order, from ``scan_in`` to ``scan_out``, to
-``reports/scan_chains.txt``. The scan flops of the kit have only an
+(``flow/scan_stitch.tcl``) and ordered again after the clock tree
+(``flow/scan_order.tcl``), so that neighbours in a chain share a clock
+leaf. The order stage writes each chain's flops in order, from ``scan_in``
+to ``scan_out``, to ``reports/scan_chains_ordered.txt``. The scan flops of the kit have only an
 inverted output, so a chain of odd length inverts the shifted pattern. A
 flop that samples the other clock or a reset pin never ends a chain.
 
 ``scripts/scan_shift.sh`` shifted a pattern through all 16 chains of the
 final netlist and found each of the right length and polarity, and the
 chains of a stopped clock held their data. That run is two-state and has
-no delays. Shift-mode timing is open. ``scan_en`` reaches its loads through
-a chain of repeaters, and setup from it misses by 3.77 ns at SS, 3.48 ns at
-TT and 3.33 ns at FF.
-Until ``scan_en`` gets a buffer tree, the chip cannot shift at 10 ns with
-``scan_en`` switching 3 ns after the clock. Hold passes in shift mode at
-every corner.
+no delays (run 17: 109 s, pass). In shift-mode timing ``scan_en`` is timed
+against each domain's own 10 ns clock, and its network is buffered by the
+flow's repair with its case analysis lifted. On run 17 shift setup is met
+by 410.9 ps at SS, 552.2 ps at TT and 621.0 ps at FF, and shift hold at
+every corner (+1.8 ps at FF). At FF the SE pins of the decrement queue's
+clock-gate clones see 0.331 ns of slew, over Liberty's 320 ps (open, with
+the slew row).
 
 Register file model
 -------------------
@@ -215,9 +225,9 @@ estimates:
   that starts or ends at a register file (the counter loop, the depth and
   tag reads and the write ports)
 * the register files' clock lead over their flops, which covers their
-  50 ps input hold. The project's clock check found it 24.4 ps to 80.0 ps
-  at SS and 3.6 ps to 48.5 ps at FF, under the 30 ps and 15 ps asked at
-  four and seven macros (open).
+  50 ps input hold. The project's clock check found it 27.3 ps to 78.6 ps
+  at SS and 13.9 ps to 40.6 ps at FF on run 17, under the 30 ps and 15 ps
+  asked at four macros and one macro (open).
 * the power on the workload (104.3 mW of the 125.8 mW) and the IR drop
   computed from it
 

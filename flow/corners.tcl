@@ -54,8 +54,12 @@ proc load_corners {input corners {parasitics placement}} {
   # no repair swaps them, and a do-not-touch gate stops repair_design at
   # any data net that its enable pin loads (RSZ-3006, seen in the
   # kit-update ECO on run 15 with the new wire capacitance).
+  # A database written before this rule keeps its gates' do-not-touch flag
+  # (run 17's final database stopped the kit-update ECO with RSZ-3006 at
+  # u_back.g_bank[1].u_bank.u_update_gate.u_icg_clone1), so it is cleared.
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 0
       continue
     }
     foreach iterm [$inst getITerms] {
