@@ -23,6 +23,11 @@ make target            result (in ``ECO_BUILD``)
                        fill and a detailed route of every signal net
                        (``eco/eco_route.tcl``);
                        ``reports/eco_changes.rpt`` counts what changed
+``eco-route-open``     ``6_4_eco.odb`` again, with every net that had no
+                       wire routed and the other wires kept
+                       (``eco/route_open.tcl``; run 18 needed it, the
+                       fixed ``eco-route`` does not); not a stage of
+                       ``eco-final``
 ``eco-final``          ``6_final.*`` (odb, DEF, netlists, GDS, SPEF, LEF),
                        ``reports/eco_summary.rpt`` (slack before and
                        after), and ``scripts/banned_cells.tcl`` on the result
@@ -62,8 +67,13 @@ Tool traps met here, besides those in ``flow/eco.tcl`` and
 ``flow/buffer.tcl``: after database edits an estimate from global routes
 leaves the edited nets marked, and the next repair stops with EST-0104, so
 each edit is followed by a placement estimate, a global route and an
-estimate from it (``eco_reroute_estimate``); the ECO's own
-``global_route -start_incremental`` begins only after the repair, since
-the repair runs its own incremental router. One AO222x2 in place of a
+estimate from it (``eco_reroute_estimate``). An incremental global route
+started after the replacement and the repair takes their new nets as
+routed and gives them no guide, and the detailed router then passes them
+by without a word: run 18 left 1,442 nets open so, and
+``eco/route_open.tcl`` routed them afterwards with the other wires kept.
+The ECO therefore makes one plain global route after legalization, and
+stops if any net of two pins or more lacks a guide before the detailed
+route or a wire after it. One AO222x2 in place of a
 MAJx2 cost about 15 ps a carry stage at SS (the counter loop fell from
 +30.6 to -86.0 ps on global routes), hence the NAND form.

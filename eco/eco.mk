@@ -2,7 +2,7 @@
 # on M1 to M3 and 8% on M4 to M7. Included from the Makefile, after its own
 # variables. The ECO works on a frozen build folder and writes its own:
 #   make kit-update   banned list, layer RC and RCX rules of the updated kit
-#   make eco-route    replacement, repair and incremental route (6_4_eco.odb)
+#   make eco-route    replacement, repair and route (6_4_eco.odb)
 #   make eco-final    database, DEF, netlists, GDS, SPEF, LEF; slack report
 #                     and the banned-cell check of the result
 #   make eco-views    hand-off views (make views builds them too)
@@ -35,7 +35,7 @@ ECO_ENV = PROJECT_DIR=$(PROJECT_DIR) BUILD=$(ECO_BUILD) FROZEN_BUILD=$(FROZEN_BU
   ECO_SHIFT_SETUP=$(ECO_SHIFT_SETUP) ECO_MAJ_STYLE=$(ECO_MAJ_STYLE)
 ECO_OPENROAD = $(RUN_TIME) env $(ECO_ENV) $(OPENROAD) -no_init -no_splash -threads $(ECO_CORES) -exit
 
-.PHONY: kit-update eco-before eco-route eco-final eco-views eco-banned
+.PHONY: kit-update eco-before eco-route eco-route-open eco-final eco-views eco-banned
 
 # As the Makefile's stamp, in the ECO's build folder
 define eco_stamp
@@ -76,7 +76,7 @@ $(ECO_BUILD)/reports/eco_before.rpt: $(ECO_STAMPS)/eco_before
 
 eco-before: $(ECO_BUILD)/reports/eco_before.rpt
 
-# Replacement, repair and incremental route
+# Replacement, repair and route
 ECO_ROUTE_INPUTS = $(FROZEN_BUILD)/6_final.odb $(wildcard $(FROZEN_BUILD)/6_final.spef) \
   $(ECO_BUILD)/frozen_kit.spef $(ECO_KIT)/banned_cells.txt $(ECO_KIT)/setRC_kit.tcl \
   $(addprefix $(PROJECT_DIR)/eco/,eco_route.tcl replace.tcl figures.tcl kit.tcl) \
@@ -89,6 +89,12 @@ $(ECO_BUILD)/6_4_eco.odb: $(ECO_STAMPS)/eco_route
 	set -o pipefail; $(ECO_OPENROAD) $(PROJECT_DIR)/eco/eco_route.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_4_eco.log
 
 eco-route: $(ECO_BUILD)/6_4_eco.odb
+
+# Routes the nets of a routed ECO database that have no wire, keeping the
+# other wires (run 18, whose route left the new nets without guides); it
+# rewrites 6_4_eco.odb and keeps its input as 6_4_eco_open.odb
+eco-route-open:
+	set -o pipefail; $(ECO_OPENROAD) $(PROJECT_DIR)/eco/route_open.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_4_eco_open.log
 
 # Final files, slack on the new extraction, and no banned cell left
 ECO_FINAL_INPUTS = $(ECO_BUILD)/6_4_eco.odb $(ECO_KIT)/rcx_patterns_kit.rules $(ECO_KIT)/banned_cells.txt \

@@ -2,7 +2,8 @@
 # The banned cells (MAJ, FA, HA, every xp33) are replaced by allowed cells of
 # the same function beside them; then repair with the new wire capacitance
 # at SS, TT and FF in both modes, legalization with the unchanged cells
-# locked, and incremental routing of what changed.
+# locked, and a route of every signal net again from new guides (the
+# existing wires are removed; see the routes below).
 # Environment: PROJECT_DIR, BUILD (the ECO's build folder), FROZEN_BUILD,
 # KIT_DIR (kit_update's output), DONT_USE, ECO_SETUP_MARGIN (ps, default 20),
 # ECO_SHIFT_SETUP (1: also repair shift-mode setup; default 0), ECO_TRIAL (1:
@@ -25,8 +26,8 @@ proc eco_step {what} {
 }
 
 # The repair works on placement estimates (Steiner trees with the kit's
-# wire RC), and the design is routed globally only once, after the repair,
-# by global_route -start_incremental. Tried before: on global routes,
+# wire RC), and the design is routed globally only once, after the repair
+# and legalization, by one plain global_route. Tried before: on global routes,
 # repair_design stopped with RSZ-0074 (a route that reaches one pin of two)
 # on nets of the new cells; a second full global_route in the session left
 # nets half routed (slack 110 ps too good); and an estimate from global
@@ -192,15 +193,31 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
   exit 0
 }
 
-# Incremental route from here: the global routes of the repaired design,
-# with the global-route stage's layers and adjustments, then only what
-# legalization moves is routed again at the end
+# The routes: the global-route stage's layers and adjustments. Run 18
+# started an incremental global route here, after the replacement and the
+# repair: the router took their 1,442 new nets as already routed, gave
+# them no guide, and the detailed router passed them by without a word
+# (the sign-off run found them open; eco/route_open.tcl routed them). Every
+# signal wire is removed below anyway, so the design gets one plain global
+# route after legalization, and every net with two pins or more must have
+# guides before the detailed route and a wire after it.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M2 0.65
 set_global_routing_layer_adjustment M3 0.45
-global_route -start_incremental
-eco_step "incremental global route started"
+proc signal_nets_without {what} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {($what eq "guides" && [llength [$net getGuides]] == 0)
+        || ($what eq "wire" && [$net getWire] eq "NULL")} {
+      incr count
+    }
+  }
+  return $count
+}
 
 # Legalization of the repair's cells: only new and resized cells move
 eco_legalize
@@ -307,7 +324,11 @@ puts $report "nets rerouted: [expr {$destroyed + $unrouted}] (every signal net: 
 close $report
 puts [exec cat $build/reports/eco_changes.rpt]
 
-global_route -end_incremental
+global_route
+set unguided [signal_nets_without guides]
+if {$unguided > 0} {
+  error "eco: $unguided signal nets have no guide after the global route"
+}
 eco_step "global route ended"
 
 # Fill before the detailed route, as in the frozen flow, so that the router
@@ -319,6 +340,10 @@ write_db $build/6_4_eco_placed.odb
 eco_step "filled, placed database written"
 
 detailed_route -output_drc $build/reports/6_4_eco_drc.rpt -verbose 1 -droute_end_iter 8
+set open [signal_nets_without wire]
+if {$open > 0} {
+  error "eco: $open signal nets have no wire after the detailed route"
+}
 eco_step "detailed route"
 save_stage 6_4_eco
 eco_step done

@@ -39,12 +39,13 @@ rcx = "$eco_build/kit/rcx_patterns_kit.rules"
 # instead. Placement holds the macros, registers, the clock tree and the
 # taps where they were. The replaced and legalized cells are synthesized
 # gates, which Yosys names _N_, and the repair's own cells are new; both
-# are excepted.
+# are excepted, and so is the one resized start cell that legalization
+# moved in run 18.
 [frozen]
 start = "$frozen_build/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_*_"]
-reason = "the kit update replaces the banned gates (Yosys names them _N_) by cells of the same function placed beside them, and legalization moves only those; repair resizes and buffers without moving start cells"
+except = ["_*_", "clone15075"]
+reason = "the kit update replaces the banned gates (Yosys names them _N_) by cells of the same function placed beside them, and legalization moves only new and resized cells: in run 18 the one resized cell that moved is clone15075, a buffer that the repair took from BUFx4 to the wider BUFx4f, legalized one row up (84.726, 102.6 to 102.87 um)"
 
 # The ECO's own targets: how many start cells it may remove (the 804 banned
 # instances of run 12 and what repair unbuffers) and add, and that no start
