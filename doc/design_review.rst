@@ -303,3 +303,30 @@ plan (``+test=NAME``).
        stopped that repair (RSZ-3006).
      - trial on run 15 to the routes: -82.8 ps to +13.3 ps on extraction
        (``runs/eco-trial-run15.rst``); not yet routed
+   * - R32
+     - A database written before the clock gates were freed keeps their
+       do-not-touch flag, so the kit-update ECO on run 17 stopped in its
+       first repair with RSZ-3006 at an update gate clone's enable.
+     - minor
+     - ``flow/corners.tcl`` clears the flag on every clock gate when it
+       loads a database (b5519fd).
+     - run 18: the repair on extraction inserted 117 buffers on 129 nets
+       and went on
+   * - R33
+     - The kit-update ECO started its incremental global route after the
+       replacement and the repair, so the router took their new nets as
+       routed and gave them no guide, and the detailed router passed
+       them by without a message: run 18 routed clean with 1,442 nets
+       open. No check of the ECO looked for nets without wire; the
+       sign-off run's parasitics and LVS checks found them, and
+       ``scripts/group_slack.tcl`` stopped on the SPEF's coverage.
+     - serious
+     - ``eco/route_open.tcl`` routes nets without wire on a routed
+       database with the other wires kept; ``eco/eco_route.tcl`` makes one
+       plain global route after legalization and stops on any net of two
+       pins or more without guide or wire (b50602f).
+     - route_open's own guide check failed on the first try (an
+       incremental route with each net marked changed left all 1,442
+       without guide); its plain global route gave every net guides; its
+       detailed route had not ended when run 18's record was written; the
+       fixed eco_route.tcl has not run

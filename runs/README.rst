@@ -25,6 +25,7 @@ run    commit     LANES   stage reached       WNS ps    TNS ps     hold  overflo
 15     4a8f404    8       sign-off run        -37.9     -37.9      +3.0  0         0        72,341    11,042
 16     59efc78    8       global route        -20.9     -814.5     --    0         --       72,374    --
 17     7b95d68    8       sign-off run        +22.5     0          +1.8  0         0        72,363    11,045
+18     b5519fd    8       kit-update ECO      +14.0 *   0          +1.5  0         open     73,824    11,211
 =====  =========  ======  ==================  ========  =========  ====  ========  =====  ========  =======================
 
 ``*`` synthesis count, before placement. ``--`` not run at that stage.
@@ -48,7 +49,13 @@ sign-off run of that database, since its routed ECO did not converge
 to global route, and its timing is from the second global-route repair. Run 17 is run 15's detailed route taken
 through the routed ECO of 7b95d68 (every signal wire removed and routed
 again, clean in 3 hours 43 minutes) and judged by a sign-off run, which
-ends ``SIGNOFF OPEN`` on 32 slew pins at SS (``run17.rst``).
+ends ``SIGNOFF OPEN`` on 32 slew pins at SS (``run17.rst``). Run 18 is the
+kit-update ECO on run 17's final files (``run18.rst``): routed with 0
+router violations, but the sign-off run found 1,442 new nets open, since
+the ECO's incremental global route had given them no guide. Its timing
+and hold are the ECO report's on its own extraction with the new rules,
+which leaves those nets' wires out (``*``); ``open`` in its DRC column
+stands for the 1,442 open nets that LVS found, with DRC not reached.
 
 Run 1 took the RTL while its back end was still being written (the tree of
 commit ac9cf4b is close to it), and run 5 an intermediate state between
