@@ -328,5 +328,6 @@ plan (``+test=NAME``).
      - route_open's own guide check failed on the first try (an
        incremental route with each net marked changed left all 1,442
        without guide); its plain global route gave every net guides; its
-       detailed route had not ended when run 18's record was written; the
-       fixed eco_route.tcl has not run
+       detailed route's first pass took 60 minutes and left 5,461
+       violations at the kept wires, and it was stopped; the fixed
+       eco_route.tcl has not run

@@ -20,9 +20,8 @@ under the project's own limit at four macros at SS and one at FF (see
 modes (+22.5 ps at SS, +1.8 ps hold at FF).
 
 The kit-update ECO's build is not ready for hand-off. Its run on run 17
-(run 18, ``runs/run18.rst``) left 1,442 new nets without wire, and the
-route that completes them had not been judged by a sign-off run, so no
-ECO views were made from it. The frozen build's views were made from run
+(run 18, ``runs/run18.rst``) left 1,442 new nets without wire, and no
+complete ECO database has been routed since, so no ECO views were made. The frozen build's views were made from run
 17's final files (``flow/views.tcl``, one session per corner and mode).
 
 Views

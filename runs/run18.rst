@@ -21,9 +21,9 @@ design's latest routed database. It ran from the project's root with
 * The sign-off run ``signoff run signoff/othrys_hsr_eco.toml -j 12`` found
   1,442 nets open (see `Open nets`_), and was stopped.
 * ``eco/route_open.tcl`` (``make eco-route-open``, commit b50602f) on the
-  routed ECO database, fourteen threads. It was still in its detailed
-  route when this record was written (see `Completion route`_), so no
-  sign-off run of a complete ECO database exists.
+  routed ECO database, fourteen threads, stopped in its second pass (see
+  `Completion route`_), so no sign-off run of a complete ECO database
+  exists.
 
 Banned instances and what changed
 ---------------------------------
@@ -155,15 +155,16 @@ Completion route
 
 ``eco/route_open.tcl`` found the 1,442 open nets, and its plain global
 route gave each of them guides in under two minutes. The detailed router
-on the routed database (fourteen threads) began its first pass at 13:48
-and had reached 40% of the die with 2,065 violations 25 minutes later,
-against 0 in the first 20%: the new wires meet the kept ones. With
-routing present the router's first three passes keep the existing wires
-(``runs/run15.rst``), so violations at them wait for the fourth pass, and
-each pass covers the whole die in about 40 minutes. Its end, and a
-sign-off run of the complete database, did not fit before this record
-was written; the stage writes ``6_4_eco.odb`` only if no net is left
-without a wire.
+on the routed database (fourteen threads) ended its first pass after 60
+minutes with 5,461 violations (31.2 GB at its peak): 3,134 metal spacing
+on M1 and M2, 1,003 shorts, 741 end-of-line keep-outs, the rest on M3 to
+M6 and the cuts. The new wires meet the kept ones, and with routing
+present the router's first three passes keep the existing wires
+(``runs/run15.rst``), so violations at them wait for the fourth pass; a
+pass costs as much as in a full route. The completion route therefore
+costs no less than the full reroute of the fixed ``eco/eco_route.tcl``,
+which is known to converge (run 17, run 18), and it was stopped in its
+second pass. ``6_4_eco.odb`` is still the database with the nets open.
 
 Not done
 --------
@@ -171,6 +172,8 @@ Not done
 * The ECO database has no sign-off run without open nets; the kit-update
   ECO is not signed off, and its views were not made.
 * The fixed ``eco/eco_route.tcl`` (one plain global route, the guide and
-  wire checks) has not run.
+  wire checks) has not run. The next step is ``make eco-final`` with it on
+  run 17 (about 3 hours 40 minutes on fourteen threads), then the ECO's
+  sign-off run and views.
 * The register files' clock lead and the clk spread still miss the
   project's own limits, as on run 17: the ECO leaves the tree alone.
