@@ -13,6 +13,7 @@ source $::env(PROJECT_DIR)/flow/buffer.tcl
 source $project/eco/kit.tcl
 source $project/eco/replace.tcl
 source $project/eco/figures.tcl
+source $project/eco/split.tcl
 set frozen $::env(FROZEN_BUILD)
 set kit $::env(KIT_DIR)
 set setup_margin 20
@@ -110,8 +111,24 @@ foreach corner {SS TT FF} {
   read_spef -corner $corner $build/frozen_kit.spef
 }
 eco_figures "frozen, new RC, extracted"
+# repair_design judges a load's slew on its own wire estimate, so nets
+# whose loads are over the 256 ps target (Liberty's 320 ps less the 20%
+# margin) on the extraction are split (eco/split.tcl): first those whose
+# wire makes the slew, then, after repair_design, those that it left.
+# Run 18 did without this and routed five SS pins of two such nets at up
+# to 345 ps.
 unset_case_analysis [get_ports scan_en]
+set slow_nets [eco_slow_nets 256]
+set split_nets [eco_split_nets $slow_nets 1 BUFx4f_ASAP7_75t_L eco_split]
 repair_design -slew_margin 20 -cap_margin 20
+set still_slow {}
+foreach name [eco_slow_nets 256] {
+  if {$name in $slow_nets && $name ni $split_nets} {
+    lappend still_slow $name
+  }
+}
+set split_load [eco_split_nets $still_slow 0 BUFx4f_ASAP7_75t_L eco_split_load]
+puts "eco: [llength $slow_nets] nets over 256 ps on the extraction; [llength $split_nets] split for their wire, [llength $split_load] split after repair_design"
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 eco_figures "frozen, new RC, extracted, repaired"
