@@ -4,8 +4,9 @@ Design review
 The plan was read against the requirements before any RTL was written, and
 concrete cases were worked through it by reading and arithmetic. A second
 reading of the plan later added R15 to R18, and the records of runs 12
-and 13 added R19 to R27, and those of runs 15 to 17 R28 to R31, which are findings about the layout flow and its
-constraints rather than the plan. Each row gives the failing case
+and 13 added R19 to R27, those of runs 15 to 17 R28 to R31, and those
+of runs 18 and 19 R32 to R35, which are findings about the layout flow
+and its constraints rather than the plan. Each row gives the failing case
 as it stood in the plan, the fix that the design now carries, and the test
 or run that covers it. Test names are the bench runs of the verification
 plan (``+test=NAME``).
@@ -331,3 +332,30 @@ plan (``+test=NAME``).
        detailed route's first pass took 60 minutes and left 5,461
        violations at the kept wires, and it was stopped; the fixed
        eco_route.tcl has not run
+   * - R34
+     - repair_design judges a load's slew on its own wire estimate, not
+       on the extraction that it reads. On run 17's layout extracted with
+       the kit's rules it left a BUFx5 net of 24 loads along 65 um of one
+       row at 363 ps at its far loads (its estimate: 107 ps) and an OA22
+       input at 335 ps behind a driver at 314 ps; run 18 routed both
+       again at 345 and 328 ps, its five SS slew misses.
+     - serious
+     - ``eco/split.tcl``: before repair_design, every net with a load over
+       256 ps on the extraction whose driver's own slew is under half of
+       the load's is split, its far half of loads moved to a new buffer
+       at their centroid; after it, the nets that it left over 256 ps are
+       split the same way (9f2463c).
+     - trial session on run 17's new-rule extraction: 129 nets over
+       256 ps, 13 split for their wire and 29 after repair_design, and
+       no pin over 320 ps left; run 19 routes it
+   * - R35
+     - The ECO's own goal ``cells_moved`` at most 0 counted resized start
+       cells that legalization moved: a run of ``--only frozen,goals``
+       on run 18's database read 4 (three inverters or ORs and one buffer,
+       each widened), while the kit update locks only unchanged cells.
+     - minor
+     - The figure is kept without a bound and counts in
+       ``eco_changed_cells``; [frozen] placement judges the unchanged
+       cells outside its except list, and the ECO report's 'cells moved'
+       counts every unresized start cell whose place changed (60a093f).
+     - run 19's sign-off run
