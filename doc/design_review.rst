@@ -5,7 +5,7 @@ The plan was read against the requirements before any RTL was written, and
 concrete cases were worked through it by reading and arithmetic. A second
 reading of the plan later added R15 to R18, and the records of runs 12
 and 13 added R19 to R27, those of runs 15 to 17 R28 to R31, and those
-of runs 18 and 19 R32 to R35, which are findings about the layout flow
+of runs 18 and 19 R32 to R36, which are findings about the layout flow
 and its constraints rather than the plan. Each row gives the failing case
 as it stood in the plan, the fix that the design now carries, and the test
 or run that covers it. Test names are the bench runs of the verification
@@ -347,7 +347,8 @@ plan (``+test=NAME``).
        split the same way (9f2463c).
      - trial session on run 17's new-rule extraction: 129 nets over
        256 ps, 13 split for their wire and 29 after repair_design, and
-       no pin over 320 ps left; run 19 routes it
+       no pin over 320 ps left; run 19: run 18's five pins are no longer
+       over, but its full reroute put 91 other SS pins over (see R36)
    * - R35
      - The ECO's own goal ``cells_moved`` at most 0 counted resized start
        cells that legalization moved: a run of ``--only frozen,goals``
@@ -358,4 +359,19 @@ plan (``+test=NAME``).
        ``eco_changed_cells``; [frozen] placement judges the unchanged
        cells outside its except list, and the ECO report's 'cells moved'
        counts every unresized start cell whose place changed (60a093f).
-     - run 19's sign-off run
+     - run 19's sign-off run: goals pass (cells_moved 4, the same four
+       resized cells; 2,866 changed cells, at most 5,000)
+   * - R36
+     - The kit-update ECO removes every signal wire, and the clock
+       tree's nets with them, so each run routes the tree and the weak
+       nets again with new results: in run 19 the clk spread at SS rose
+       to 89.1 ps (run 18: 82.2, run 17: 81.1), two register-file clock
+       pins lead by 16.3 and 23.8 ps at SS, 17 endpoints miss hold at FF
+       (-14.5 ps) and one setup at SS (-0.65 ps), and release-map QN nets
+       that read 227 ps in run 18's route read 468 ps.
+     - serious
+     - Not fixed yet. Planned: keep the clock nets' wires in the ECO's
+       route, and add a scripted post-route stage on the routed ECO
+       database (its own extraction; split of nets over 256 ps; hold
+       cells; a route of only the changed nets).
+     - open; listed in ``signoff/pending``

@@ -19,10 +19,14 @@ under the project's own limit at four macros at SS and one at FF (see
 `Register file model`_). Setup and hold are met at every corner in both
 modes (+22.5 ps at SS, +1.8 ps hold at FF).
 
-The kit-update ECO's build is not ready for hand-off. Its run on run 17
-(run 18, ``runs/run18.rst``) left 1,442 new nets without wire, and no
-complete ECO database has been routed since, so no ECO views were made. The frozen build's views were made from run
-17's final files (``flow/views.tcl``, one session per corner and mode).
+The kit-update ECO's build is not ready for hand-off. Its latest run on
+run 17 (run 19, ``runs/run19.rst``) routed every net, but its sign-off
+run fails setup at SS by 0.65 ps at one endpoint and hold at FF by up to
+14.5 ps at 17, and 91 pins are over the 320 ps slew at SS; its clock
+spread at SS is 89.1 ps and two register-file clock pins lead their
+flops by less than 30 ps at SS (16.3 ps at the least). So no ECO views
+were made. The frozen build's views were made from run 17's final files
+(``flow/views.tcl``, one session per corner and mode).
 
 Views
 -----

@@ -26,6 +26,7 @@ run    commit     LANES   stage reached       WNS ps    TNS ps     hold  overflo
 16     59efc78    8       global route        -20.9     -814.5     --    0         --       72,374    --
 17     7b95d68    8       sign-off run        +22.5     0          +1.8  0         0        72,363    11,045
 18     b5519fd    8       kit-update ECO      +14.0 *   0          +1.5  0         open     73,824    11,211
+19     9f2463c    8       kit-update ECO      -0.65     -0.65      -14.5 0         @DRC@        73,855    11,212
 =====  =========  ======  ==================  ========  =========  ====  ========  =====  ========  =======================
 
 ``*`` synthesis count, before placement. ``--`` not run at that stage.
@@ -55,7 +56,11 @@ router violations, but the sign-off run found 1,442 new nets open, since
 the ECO's incremental global route had given them no guide. Its timing
 and hold are the ECO report's on its own extraction with the new rules,
 which leaves those nets' wires out (``*``); ``open`` in its DRC column
-stands for the 1,442 open nets that LVS found, with DRC not reached.
+stands for the 1,442 open nets that LVS found, with DRC not reached. Run 19 is
+the kit-update ECO again with one plain global route and the slow-net
+split (``run19.rst``): every net routed, and its row gives its sign-off
+run on the ECO's extraction with the new rules, which fails slack, hold
+and slew after the full reroute.
 
 Run 1 took the RTL while its back end was still being written (the tree of
 commit ac9cf4b is close to it), and run 5 an intermediate state between

@@ -60,8 +60,11 @@ them 178 repair, split and hold cells (147); 0 removed (0); 56 resized
 1,492 of them new (3,873; 1,442); every one of the 74,329 signal nets
 routed again. ``scripts/banned_cells.tcl``: PASS, no banned instance
 among 173,157. The sign-off run's ``frozen`` check passed (ports, pins,
-pin order, outline, placement with the listed exceptions), and its
-figures: cells added 2,149... see ``run19-signoff.txt``.
+pin order, outline, placement with the listed exceptions); its figures
+are cells added 2,149, removed 657, resized 56, moved 4 (the four
+resized start cells that legalization moved, as in run 18: ``_061712_``,
+``_071685_``, ``_072076_`` and ``clone15075``), 2,866 changed in all
+(at most 5,000), and 51,323 nets rerouted by its count.
 
 Route
 -----
@@ -137,6 +140,24 @@ database extracts it, splits or buffers the nets over 256 ps and adds
 hold cells where the route left misses, then routes only those nets.
 Neither has run.
 
-Not run in this session: the ECO views (``flow/views.tcl``), since the
-database fails sign-off; ``scan_shift`` on the ECO's netlist was started
-with the own checks (see ``run19-signoff.txt`` for what reported).
+Sign-off run
+------------
+
+``run19-signoff.txt`` holds its check lines. ``SIGNOFF FAIL``: 25
+checks passed, among them lvs (every net connected; no device deck),
+drc (0 on 55 of 273 windows), routing (0 router violations), ir (1.18%,
+8.2 mV), power (126.1 mW), clocks, gatesim, equiv, rtl, bench (with the
+16-lane bench), frozen and goals. Failed: slack (above), electrical
+(slew, on the pending list, above), parasitics and lvs only on their
+pending rows for run 18's open nets, which nothing failed under any more
+(the rows are removed), and record (``runs/signoff.csv`` had no row for
+the ECO; the ECO's sign-off run now takes ``--record``).
+
+Own checks on run 19: ``cell_count`` PASS (73,855 cells, 11,211.7 um2,
+14,085 buffers), ``vt_share`` PASS (SLVT 7.9%), ``scan_shift`` PASS (16
+chains of the right length and polarity, 127 s), ``banned_cells`` PASS,
+``group_slack`` FAIL (interpolation 30.1 ps, under 60), ``check_clock``
+SS and FF FAIL (above).
+
+Not made: the ECO's views (``flow/views.tcl``), since the database fails
+sign-off.

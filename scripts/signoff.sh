@@ -59,7 +59,7 @@ eco=build/othrys_hsr_eco
 if make eco-final NUM_CORES="$jobs" > "$logs/eco_layout.log" 2>&1; then
   passed=$((passed + 1))
   echo "signoff: step eco_layout passed"
-  step eco_signoff signoff run signoff/othrys_hsr_eco.toml -j "$jobs" --out build/signoff/othrys_hsr_eco
+  step eco_signoff signoff run signoff/othrys_hsr_eco.toml -j "$jobs" --record --out build/signoff/othrys_hsr_eco
   step eco_banned env ODB="$eco/6_final.odb" BANNED_LIST="$eco/kit/banned_cells.txt" \
     openroad -no_init -no_splash -exit scripts/banned_cells.tcl
   step eco_scan_shift env BUILD="$eco" SIM_DIR=build/sims_eco CHAIN_LIST="$build/reports/scan_chains_ordered.txt" bash scripts/scan_shift.sh "$eco/6_final.v"
