@@ -26,7 +26,7 @@ run    commit     LANES   stage reached       WNS ps    TNS ps     hold  overflo
 16     59efc78    8       global route        -20.9     -814.5     --    0         --       72,374    --
 17     7b95d68    8       sign-off run        +22.5     0          +1.8  0         0        72,363    11,045
 18     b5519fd    8       kit-update ECO      +14.0 *   0          +1.5  0         open     73,824    11,211
-19     9f2463c    8       kit-update ECO      -0.65     -0.65      -14.5 0         @DRC@        73,855    11,212
+19     9f2463c    8       kit-update ECO      -0.65     -0.65      -14.5 0         0        73,855    11,212
 =====  =========  ======  ==================  ========  =========  ====  ========  =====  ========  =======================
 
 ``*`` synthesis count, before placement. ``--`` not run at that stage.

@@ -159,5 +159,11 @@ chains of the right length and polarity, 127 s), ``banned_cells`` PASS,
 ``group_slack`` FAIL (interpolation 30.1 ps, under 60), ``check_clock``
 SS and FF FAIL (above).
 
+A second sign-off run on the same files with ``--record`` (tree of
+ff1bd45, the stale rows removed and the slack misses listed in
+``signoff/pending``) wrote the ECO's rows of ``runs/signoff.csv`` and
+ends ``SIGNOFF OPEN``: 27 checks passed, slack and electrical (slew)
+open, with the same figures.
+
 Not made: the ECO's views (``flow/views.tcl``), since the database fails
 sign-off.
