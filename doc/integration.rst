@@ -24,8 +24,9 @@ run 17 (run 19, ``runs/run19.rst``) routed every net, but its sign-off
 run fails setup at SS by 0.65 ps at one endpoint and hold at FF by up to
 14.5 ps at 17, and 91 pins are over the 320 ps slew at SS; its clock
 spread at SS is 89.1 ps and two register-file clock pins lead their
-flops by less than 30 ps at SS (16.3 ps at the least). So no ECO views
-were made. The frozen build's views were made from run 17's final files
+flops by less than 30 ps at SS (16.3 ps at the least). Its views were
+written from run 19's files by the same scripts, but they are not a
+hand-off until the ECO passes sign-off. The frozen build's views were made from run 17's final files
 (``flow/views.tcl``, one session per corner and mode).
 
 Views

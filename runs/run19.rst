@@ -165,5 +165,8 @@ ff1bd45, the stale rows removed and the slack misses listed in
 ends ``SIGNOFF OPEN``: 27 checks passed, slack and electrical (slew)
 open, with the same figures.
 
-Not made: the ECO's views (``flow/views.tcl``), since the database fails
-sign-off.
+Views: ``flow/views.tcl`` wrote the ECO's Liberty at SS, TT and FF, the
+func and shift SDC and the SPEF copies from run 19's files into its build
+folder (one session a corner and a mode, each ended with status 0); they
+are not committed and not a hand-off, since the database is not signed
+off.
