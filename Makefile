@@ -10,13 +10,14 @@ NUM_CORES   ?= 8
 # run and is left alone on the machine, so it gets more threads. Each count
 # is fixed, since the router's result follows it.
 CORES_detail_route ?= 12
-CORES_eco ?= 12
+CORES_eco ?= 14
 
 # Scripts that some stages source besides their own
 INPUTS_clock_split = $(PROJECT_DIR)/flow/buffer.tcl
 INPUTS_global_route = $(PROJECT_DIR)/flow/buffer.tcl
 INPUTS_route_repair = $(PROJECT_DIR)/flow/route_rc.tcl
-INPUTS_eco = $(PROJECT_DIR)/flow/buffer.tcl $(PROJECT_DIR)/flow/extract.tcl
+INPUTS_eco = $(PROJECT_DIR)/flow/buffer.tcl $(PROJECT_DIR)/flow/extract.tcl $(PROJECT_DIR)/flow/incremental.tcl \
+  $(PROJECT_DIR)/eco/split.tcl
 FLOW_HOME   ?= /opt/orfs/flow
 OPENROAD    ?= openroad
 

@@ -1,7 +1,11 @@
-# ECO on the routed database: timing repair on extracted parasitics, then
-# the router again on the whole design
+# ECO on the routed database: timing and electrical repair on extracted
+# parasitics, then a route of only the nets whose pins changed or moved
+# (flow/incremental.tcl); every other net keeps its wire, the clock tree's
+# nets too
 source $::env(PROJECT_DIR)/flow/corners.tcl
 source $::env(PROJECT_DIR)/flow/buffer.tcl
+source $::env(PROJECT_DIR)/flow/incremental.tcl
+source $::env(PROJECT_DIR)/eco/split.tcl
 load_corners 6_3_detail_route {SS FF}
 
 # Extracted parasitics
@@ -56,15 +60,14 @@ set block [ord::get_db_block]
 
 # The ECO always runs, since the shift mode is judged only inside it.
 # Every instance as routed, to find what the repair touches
-array set before {}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
+eco_snapshot before
 
 # Repair works on the extracted parasitics, with the fill still in place:
 # removing the fill first and then estimating from the global routes made
 # repair_design stop with EST-0104 (inconsistent parasitics state), while
 # each of the two alone did not. The fill goes after the repair.
+# The incremental global route starts before any edit, so that it takes
+# every net made or changed by the repair as its own to route.
 # scan_en is lifted from its case for the electrical repair, so that its
 # tree is judged with the rest. The timing repair is functional only: a
 # shift-mode repair_timing here stopped with GRT-0703 (no segment at a pin)
@@ -73,8 +76,23 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 # The same 20% slew and capacitance margin as the stages before: on run 17
 # a repair without it left 32 pins at SS from 0.320 to 0.373 ns on the
-# sign-off run's extraction, most of them on the release map's QN nets
+# sign-off run's extraction, most of them on the release map's QN nets.
+# repair_design judges a load's slew on its own wire estimate, not on the
+# extraction (design review R34), so nets with a load over 256 ps (Liberty's
+# 320 ps less the margin) on the extraction are split (eco/split.tcl):
+# those whose wire makes the slew before repair_design, and those that it
+# left after it.
+set slow_nets [eco_slow_nets 256]
+set split_nets [eco_split_nets $slow_nets 1 BUFx4f_ASAP7_75t_L eco_split]
 repair_design -slew_margin 20 -cap_margin 20
+set still_slow {}
+foreach name [eco_slow_nets 256] {
+  if {$name ni $split_nets} {
+    lappend still_slow $name
+  }
+}
+set split_load [eco_split_nets $still_slow 0 BUFx4f_ASAP7_75t_L eco_split_load]
+puts "eco: [llength $slow_nets] nets over 256 ps on the extraction; [llength $split_nets] split for their wire, [llength $split_load] split after repair_design"
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 20 -repair_tns 100
 
@@ -86,70 +104,36 @@ repair_timing -hold -hold_margin 3 -max_buffer_percent 5
 # Endpoints that repair_timing leaves (RSZ-0064) get a delay cell at the
 # pin, where setup at SS has 60 ps of room for it
 hold_delay_cells eco_hold_delay 0 60
-
-remove_fillers
+eco_summary "func, hold repaired"
 
 # Only new and resized cells move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+remove_fillers
+eco_legalize before
 
-# Nets whose pins changed or moved
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
-      && [lindex $before($name) 1] eq [$inst getLocation]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend touched [$net getName]
-    }
-  }
-}
-puts "eco: [llength [lsort -unique [concat $touched $violation_nets]]] nets touched"
-
-# Every signal net loses its wires, and the router starts from the guides as
-# in the frozen route. On run 15 an ECO that kept the unchanged wires had
-# 1,067 M1 and 2,049 M2 spacing violations at them after each of its first
-# two passes, with or without the fill: the router reads its own routed
-# wires back with violations under its rules (50 in a 40 um window of run
-# 15's detailed route), and with routing present its first three passes
-# leave existing wires in place, each at the cost of a full pass. With every
-# wire removed its first pass matched the frozen route's (20,802
-# violations), at the cost of a full route.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "eco: $destroyed wires removed"
-global_route -end_incremental
+# The wires of the nets whose pins changed or moved, and of the nets that
+# the detailed-route stage left with violations, are removed; every other
+# net keeps its wire. Runs 15 and 17 removed every signal wire instead and
+# routed the whole die again (3 hours 43 minutes on run 17), which also
+# moved the clock tree's arrivals (design review R36).
+set touched [lsort -unique [concat [eco_touched_nets before] $violation_nets]]
+set destroyed [eco_destroy_wires $touched]
+puts "eco: [llength $touched] nets touched, $destroyed wires removed"
+eco_global_route_end
 
 # The fill goes back before the router, as in the frozen flow
 filler_placement [fill_cells]
 check_placement -verbose
+global_connect
+
+# A trial (ECO_TRIAL = 1) ends here, before the detailed route, with the
+# placed and globally routed database written beside the stage's output
+if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
+  write_db $build/6_4_eco_trial.odb
+  puts "eco: trial ends before the detailed route (ECO_TRIAL = 1)"
+  exit 0
+}
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $build/reports/6_4_eco_drc.rpt -verbose 1 -droute_end_iter 8
+eco_detailed_route $build/reports/6_4_eco_drc.rpt 12
 
 save_stage 6_4_eco

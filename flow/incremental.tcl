@@ -1,0 +1,162 @@
+# Routed ECO round that keeps the wires of every net it leaves alone
+# (the ECO sequence of 'signoff help closing'): the caller snapshots the
+# instances and starts the incremental global route before any edit; after
+# the edits, the new and resized cells are legalized with the others
+# locked, the wires of the nets whose pins changed or moved are destroyed,
+# the incremental global route ends, the fill goes back and the detailed
+# router routes those nets. Its first three passes keep every net that has
+# a wire (the router's incremental rip-up mode), so the clock tree and the
+# untouched signal nets keep their routes.
+# Used by flow/eco.tcl (the frozen build's routed ECO) and by
+# eco/eco_route.tcl (the kit-update ECO).
+
+# Instances as they stand: master, location, placement status
+proc eco_snapshot {array_name} {
+  upvar #0 $array_name snapshot
+  array unset snapshot
+  foreach inst [[ord::get_db_block] getInsts] {
+    set snapshot([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+}
+
+proc eco_is_fill {master} {
+  regexp {^(DECAP|FILLER)} $master
+}
+
+# Legalization in which only new and resized cells move: every other cell
+# is LOCKED for detailed_placement and PLACED again after it
+proc eco_legalize {array_name} {
+  upvar #0 $array_name snapshot
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[info exists snapshot($name)] && [lindex $snapshot($name) 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Signal nets on a pin of a cell that is new, resized or moved since the
+# snapshot (fill aside)
+proc eco_touched_nets {array_name} {
+  upvar #0 $array_name snapshot
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[eco_is_fill $master]} {
+      continue
+    }
+    if {[info exists snapshot($name)] && [lindex $snapshot($name) 0] eq $master
+        && [lindex $snapshot($name) 1] eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched [$net getName]
+      }
+    }
+  }
+  return [lsort -unique $touched]
+}
+
+# Removes the wires of the named nets; returns how many had one
+proc eco_destroy_wires {names} {
+  set block [ord::get_db_block]
+  set destroyed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
+# Signal nets of two pins or more without guides or without a wire
+proc eco_nets_without {what} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {($what eq "guides" && [llength [$net getGuides]] == 0)
+        || ($what eq "wire" && [$net getWire] eq "NULL")} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# Ends the incremental global route after the touched nets lost their
+# wires. -allow_congestion keeps the router from ripping up other nets in
+# congested cells. A net still without guides afterwards (run 18: the
+# incremental router took nets made before its start as routed) gets them
+# from a plain global route, which routes only nets that have no wire.
+proc eco_global_route_end {} {
+  global_route -end_incremental -allow_congestion
+  set unguided [eco_nets_without guides]
+  if {[llength $unguided] > 0} {
+    puts "eco: [llength $unguided] nets without guides after the incremental global route (e.g. [lrange $unguided 0 4]); plain global route for them"
+    global_route -allow_congestion
+    set unguided [eco_nets_without guides]
+    if {[llength $unguided] > 0} {
+      error "eco: [llength $unguided] signal nets have no guide (e.g. [lrange $unguided 0 4])"
+    }
+  }
+}
+
+# Detailed route of the nets without wires. The router can stop with
+# DRT-1231 (a pin without access point) on a net that was not touched
+# ('signoff help closing'); that net then loses its wire too and the router
+# starts again, up to three times. Every net of two pins or more must have
+# a wire at the end.
+proc eco_detailed_route {drc_report end_iter} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set ::eco_route_log ""
+    set failed [catch {tee -variable ::eco_route_log eco_detailed_route_once $drc_report $end_iter} message]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $::eco_route_log]
+    if {$message ne "DRT-1231" || [llength $pins] == 0} {
+      error "eco: detailed route stopped: $message"
+    }
+    set nets {}
+    foreach {match pin} $pins {
+      set iterm [[ord::get_db_block] findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    set nets [lsort -unique $nets]
+    if {[llength $nets] == 0} {
+      error "eco: DRT-1231 on pins of no net: [lrange $pins 0 5]"
+    }
+    puts "eco: DRT-1231 at [lrange $pins 1 1] and others; [eco_destroy_wires $nets] more wires removed ([join $nets { }]), route again"
+  }
+  if {$failed} {
+    error "eco: detailed route stopped with DRT-1231 three times"
+  }
+  set open [eco_nets_without wire]
+  if {[llength $open] > 0} {
+    error "eco: [llength $open] signal nets have no wire after the detailed route (e.g. [lrange $open 0 4])"
+  }
+}
+
+proc eco_detailed_route_once {drc_report end_iter} {
+  detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $end_iter
+}
