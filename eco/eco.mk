@@ -80,7 +80,7 @@ eco-before: $(ECO_BUILD)/reports/eco_before.rpt
 ECO_ROUTE_INPUTS = $(FROZEN_BUILD)/6_final.odb $(wildcard $(FROZEN_BUILD)/6_final.spef) \
   $(ECO_BUILD)/frozen_kit.spef $(ECO_KIT)/banned_cells.txt $(ECO_KIT)/setRC_kit.tcl \
   $(addprefix $(PROJECT_DIR)/eco/,eco_route.tcl replace.tcl figures.tcl kit.tcl split.tcl) \
-  $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/buffer.tcl $(COMMON)
+  $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/buffer.tcl $(PROJECT_DIR)/flow/incremental.tcl $(COMMON)
 
 $(ECO_STAMPS)/eco_route: $(ECO_BUILD)/frozen_kit.spef $(ECO_BUILD)/reports/eco_before.rpt FORCE
 	$(call eco_stamp,$(ECO_ROUTE_INPUTS),$(DONT_USE) margin $(ECO_SETUP_MARGIN) shift_setup $(ECO_SHIFT_SETUP) maj $(ECO_MAJ_STYLE))

@@ -2,18 +2,19 @@
 # The banned cells (MAJ, FA, HA, every xp33) are replaced by allowed cells of
 # the same function beside them; then repair with the new wire capacitance
 # at SS, TT and FF in both modes, legalization with the unchanged cells
-# locked, and a route of every signal net again from new guides (the
-# existing wires are removed; see the routes below).
+# locked, and a route of only the nets whose pins changed or moved: every
+# other net keeps its wire, the clock tree's nets too (flow/incremental.tcl).
 # Environment: PROJECT_DIR, BUILD (the ECO's build folder), FROZEN_BUILD,
 # KIT_DIR (kit_update's output), DONT_USE, ECO_SETUP_MARGIN (ps, default 20),
 # ECO_SHIFT_SETUP (1: also repair shift-mode setup; default 0), ECO_TRIAL (1:
-# stop after the repair, before any route)
+# stop after the incremental global route, before the detailed route)
 source $::env(PROJECT_DIR)/flow/corners.tcl
 source $::env(PROJECT_DIR)/flow/buffer.tcl
 source $project/eco/kit.tcl
 source $project/eco/replace.tcl
 source $project/eco/figures.tcl
 source $project/eco/split.tcl
+source $project/flow/incremental.tcl
 set frozen $::env(FROZEN_BUILD)
 set kit $::env(KIT_DIR)
 set setup_margin 20
@@ -27,34 +28,15 @@ proc eco_step {what} {
 }
 
 # The repair works on placement estimates (Steiner trees with the kit's
-# wire RC), and the design is routed globally only once, after the repair
-# and legalization, by one plain global_route. Tried before: on global routes,
+# wire RC); the global router works incrementally from the start and routes
+# the touched nets once, after the repair and legalization. Tried before:
+# on global routes,
 # repair_design stopped with RSZ-0074 (a route that reaches one pin of two)
 # on nets of the new cells; a second full global_route in the session left
 # nets half routed (slack 110 ps too good); and an estimate from global
 # routes after database edits leaves the edited nets marked, so that the
 # next repair stops with EST-0104 (inconsistent parasitics state). Each
 # edit is followed by a placement estimate, which clears them.
-
-# Legalization in which only new and resized cells move: every other cell
-# is LOCKED for detailed_placement and PLACED again after it
-proc eco_legalize {} {
-  global before
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
 
 # The frozen final database, with the kit's layer RC on top of the platform's
 # (load_corners sources setRC.tcl and sets the clock wires to M5)
@@ -96,10 +78,18 @@ eco_step loaded
 
 # Every instance as routed
 set block [ord::get_db_block]
-array set before {}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
+eco_snapshot before
+
+# The routing layers and the global-route stage's adjustments, and the
+# incremental global route, which starts before any edit so that it takes
+# every net made or changed below as its own to route (run 18 started it
+# after the edits: it took the 1,442 new nets as routed and gave them no
+# guide)
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.45
+global_route -start_incremental
 
 # First a repair on the frozen layout's extraction with the new rules
 # (frozen_kit.spef, from eco-before). On run 15 the placement estimate read
@@ -163,7 +153,7 @@ if {[dict size $left]} {
 # RSZ-0074, a global route that reaches one pin of two). The fill goes now
 # and comes back before the detailed route.
 remove_fillers
-eco_legalize
+eco_legalize before
 estimate_parasitics -placement
 eco_figures "replaced, new RC, placement estimate"
 eco_step replaced
@@ -203,46 +193,13 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 eco_figures "func repaired"
 eco_step "func repaired"
 
-# A trial (ECO_TRIAL = 1) ends here, on placement estimates, before any
-# route, to judge the replacement and the repair in minutes
-if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
-  puts "eco: trial ends before the routes (ECO_TRIAL = 1)"
-  exit 0
-}
-
-# The routes: the global-route stage's layers and adjustments. Run 18
-# started an incremental global route here, after the replacement and the
-# repair: the router took their 1,442 new nets as already routed, gave
-# them no guide, and the detailed router passed them by without a word
-# (the sign-off run found them open; eco/route_open.tcl routed them). Every
-# signal wire is removed below anyway, so the design gets one plain global
-# route after legalization, and every net with two pins or more must have
-# guides before the detailed route and a wire after it.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.65
-set_global_routing_layer_adjustment M3 0.45
-proc signal_nets_without {what} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-      continue
-    }
-    if {($what eq "guides" && [llength [$net getGuides]] == 0)
-        || ($what eq "wire" && [$net getWire] eq "NULL")} {
-      incr count
-    }
-  }
-  return $count
-}
-
 # Legalization of the repair's cells: only new and resized cells move
-eco_legalize
+eco_legalize before
 eco_step legalized
 
 # Changes against the frozen database (fill aside)
 proc is_fill {master} {
-  regexp {^(DECAP|FILLER)} $master
+  eco_is_fill $master
 }
 set added 0
 set resized 0
@@ -275,25 +232,13 @@ foreach name [array names before] {
 }
 set removed_other [expr {$removed_other - [llength $::eco_removed]}]
 
-# Nets whose pins changed or moved
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
-      && [lindex $before($name) 1] eq [$inst getLocation]} {
-    continue
-  }
-  if {[is_fill [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend touched [$net getName]
-    }
-  }
-}
-set touched [lsort -unique $touched]
+# Nets whose pins changed or moved lose their wires; every other net keeps
+# its wire. Runs 18 and 19 removed every signal wire and routed the whole
+# die again (4 hours 11 minutes in run 19), which routed the clock tree
+# again and moved its arrivals (design review R36: FF hold -14.5 ps, SS
+# clock spread 89.1 ps) and lengthened weak nets that the repair had judged
+# on the frozen route.
+set touched [eco_touched_nets before]
 set unrouted 0
 foreach name $touched {
   set net [$block findNet $name]
@@ -301,22 +246,7 @@ foreach name $touched {
     incr unrouted
   }
 }
-
-# Every signal net loses its wires, as in the flow's own ECO stage. On run
-# 15 a route that kept the wires started from M1 and M2 spacing violations
-# at them, which the router's first three passes leave in place (see
-# flow/eco.tcl).
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
+set destroyed [eco_destroy_wires $touched]
 puts "eco: [llength $touched] nets touched ($unrouted new), $destroyed wires removed"
 
 set report [open $build/reports/eco_changes.rpt w]
@@ -337,15 +267,11 @@ puts $report "cells removed by repair: $removed_other"
 puts $report "cells resized: $resized"
 puts $report "cells moved: $moved"
 puts $report "nets whose pins changed: [llength $touched] ($unrouted new nets)"
-puts $report "nets rerouted: [expr {$destroyed + $unrouted}] (every signal net: $destroyed wires removed, $unrouted new nets)"
+puts $report "nets rerouted: [expr {$destroyed + $unrouted}] ($destroyed wires removed, $unrouted new nets; every other net keeps its wire)"
 close $report
 puts [exec cat $build/reports/eco_changes.rpt]
 
-global_route
-set unguided [signal_nets_without guides]
-if {$unguided > 0} {
-  error "eco: $unguided signal nets have no guide after the global route"
-}
+eco_global_route_end
 eco_step "global route ended"
 
 # Fill before the detailed route, as in the frozen flow, so that the router
@@ -356,11 +282,13 @@ global_connect
 write_db $build/6_4_eco_placed.odb
 eco_step "filled, placed database written"
 
-detailed_route -output_drc $build/reports/6_4_eco_drc.rpt -verbose 1 -droute_end_iter 8
-set open [signal_nets_without wire]
-if {$open > 0} {
-  error "eco: $open signal nets have no wire after the detailed route"
+# A trial (ECO_TRIAL = 1) ends here, before the detailed route
+if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
+  puts "eco: trial ends before the detailed route (ECO_TRIAL = 1)"
+  exit 0
 }
+
+eco_detailed_route $build/reports/6_4_eco_drc.rpt 12
 eco_step "detailed route"
 save_stage 6_4_eco
 eco_step done
