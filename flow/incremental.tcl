@@ -127,7 +127,7 @@ proc eco_global_route_end {} {
 proc eco_detailed_route {drc_report end_iter} {
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     set ::eco_route_log ""
-    set failed [catch {tee -variable ::eco_route_log eco_detailed_route_once $drc_report $end_iter} message]
+    set failed [catch {tee -variable ::eco_route_log [list eco_detailed_route_once $drc_report $end_iter]} message]
     if {!$failed} {
       break
     }
