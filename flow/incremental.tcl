@@ -4,9 +4,10 @@
 # the edits, the new and resized cells are legalized with the others
 # locked, the wires of the nets whose pins changed or moved are destroyed,
 # the incremental global route ends, the fill goes back and the detailed
-# router routes those nets. Its first three passes keep every net that has
-# a wire (the router's incremental rip-up mode), so the clock tree and the
-# untouched signal nets keep their routes.
+# router routes those nets. Its first pass keeps every net that has a wire
+# (the router's incremental rip-up mode), so the clock tree and the
+# untouched signal nets keep their routes; later passes work only at
+# violations (see eco_route_schedule).
 # Used by flow/eco.tcl (the frozen build's routed ECO) and by
 # eco/eco_route.tcl (the kit-update ECO).
 
@@ -157,6 +158,52 @@ proc eco_detailed_route {drc_report end_iter} {
   }
 }
 
+# The router's own schedule, on a database that has wires, runs its first
+# three passes in incremental rip-up mode: they route only nets without
+# wires and cannot move a kept wire. Each covers the whole die (55 minutes
+# on run 20, beside 5,154 violations at kept wires after the first), so
+# two of them are spent without fixing those. Here the first pass is the
+# router's incremental one, and every later pass is one of its marker
+# passes (its strategy from the fourth pass on, without the passes that
+# rip up every net), which skip the areas without violations and may move
+# kept wires at a violation. Arguments of drt::step_dr: clip size, offset,
+# maze iterations, route-shape, marker and fixed-shape costs, marker
+# decay, rip-up mode (0 at markers, 3 incremental), follow guides. Costs
+# are the router's units (route shape 8, marker 32).
+set ::eco_route_schedule {
+  {7  0 3  8   0   8 0.950 3 1}
+  {7  0 8  8  32  16 0.950 0 0}
+  {7 -1 8  8  32  16 0.950 0 0}
+  {7 -2 8  8  32  16 0.950 0 0}
+  {7 -3 8  8  32  16 0.950 0 0}
+  {7 -4 8  8  32  16 0.950 0 0}
+  {7 -5 8  8  32  16 0.950 0 0}
+  {7 -6 8  8  32  16 0.950 0 0}
+  {7  0 8 16  32  24 0.950 0 0}
+  {7 -1 8 16  32  24 0.950 0 0}
+  {7 -2 8 16  32  24 0.950 0 0}
+  {7 -3 8 16  32  24 0.950 0 0}
+  {7 -4 8 16  32  24 0.950 0 0}
+  {7 -5 8 16  32  32 0.950 0 0}
+  {7 -6 8 16  32  32 0.950 0 0}
+  {7  0 8 32  32  32 0.950 0 0}
+  {7 -1 8 32  32  32 0.950 0 0}
+  {7 -2 8 32  32  80 0.950 0 0}
+  {7 -3 8 32  32  80 0.950 0 0}
+  {7 -4 8 32  32  80 0.950 0 0}
+}
+
 proc eco_detailed_route_once {drc_report end_iter} {
-  detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $end_iter
+  detailed_route -single_step_dr -output_drc $drc_report -verbose 1
+  set pass 0
+  foreach step [lrange $::eco_route_schedule 0 $end_iter] {
+    drt::step_dr {*}$step
+    set violations [drt::detailed_route_num_drvs]
+    puts "eco: route pass $pass ($step): $violations violations"
+    incr pass
+    if {$violations == 0} {
+      break
+    }
+  }
+  drt::step_end
 }
