@@ -124,6 +124,7 @@ eco_global_route_end
 filler_placement [fill_cells]
 check_placement -verbose
 global_connect
+write_db $build/6_4_eco_placed.odb
 
 # A trial (ECO_TRIAL = 1) ends here, before the detailed route, with the
 # placed and globally routed database written beside the stage's output

@@ -128,7 +128,7 @@ proc eco_global_route_end {} {
 proc eco_detailed_route {drc_report end_iter} {
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     set ::eco_route_log ""
-    set failed [catch {tee -variable ::eco_route_log [list eco_detailed_route_once $drc_report $end_iter]} message]
+    set failed [catch {eco_detailed_route_once $drc_report $end_iter} message]
     if {!$failed} {
       break
     }
@@ -193,11 +193,29 @@ set ::eco_route_schedule {
   {7 -4 8 32  32  80 0.950 0 0}
 }
 
+# A pass that stops with DRT-1231 (a pin whose access points all lie
+# outside one clip) is left there, and the next pass, whose clips are
+# offset, goes on: on run 20 the stock schedule stopped so in its third
+# pass, after two hours, and a restart would repeat them. The batches that
+# the stopped pass had ended are kept; the rest of that pass is not run.
 proc eco_detailed_route_once {drc_report end_iter} {
-  detailed_route -single_step_dr -output_drc $drc_report -verbose 1
+  tee -variable ::eco_route_log [list detailed_route -single_step_dr -output_drc $drc_report -verbose 1]
   set pass 0
+  set ::eco_stopped_passes 0
   foreach step [lrange $::eco_route_schedule 0 $end_iter] {
-    drt::step_dr {*}$step
+    set ::eco_step_log ""
+    if {[catch {tee -variable ::eco_step_log [list drt::step_dr {*}$step]} message]} {
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} $::eco_step_log]
+      if {$message ne "DRT-1231" || [llength $pins] == 0} {
+        set ::eco_route_log $::eco_step_log
+        error $message
+      }
+      incr ::eco_stopped_passes
+      puts "eco: route pass $pass stopped with DRT-1231 at [lindex $pins 1]; the next pass goes on"
+      if {$::eco_stopped_passes > 3} {
+        error "eco: four route passes stopped with DRT-1231"
+      }
+    }
     set violations [drt::detailed_route_num_drvs]
     puts "eco: route pass $pass ($step): $violations violations"
     incr pass
