@@ -5,7 +5,7 @@ The plan was read against the requirements before any RTL was written, and
 concrete cases were worked through it by reading and arithmetic. A second
 reading of the plan later added R15 to R18, and the records of runs 12
 and 13 added R19 to R27, those of runs 15 to 17 R28 to R31, and those
-of runs 18 and 19 R32 to R36, which are findings about the layout flow
+of runs 18 to 21 R32 to R37, which are findings about the layout flow
 and its constraints rather than the plan. Each row gives the failing case
 as it stood in the plan, the fix that the design now carries, and the test
 or run that covers it. Test names are the bench runs of the verification
@@ -370,8 +370,34 @@ plan (``+test=NAME``).
        (-14.5 ps) and one setup at SS (-0.65 ps), and release-map QN nets
        that read 227 ps in run 18's route read 468 ps.
      - serious
-     - Not fixed yet. Planned: keep the clock nets' wires in the ECO's
-       route, and add a scripted post-route stage on the routed ECO
-       database (its own extraction; split of nets over 256 ps; hold
-       cells; a route of only the changed nets).
-     - open; listed in ``signoff/pending``
+     - ``eco/eco_route.tcl`` removes the wires only of the nets whose
+       pins changed or moved, and starts the incremental global route
+       before its first edit (0167e1c, with ``flow/incremental.tcl``,
+       R37); the clock tree keeps its route.
+     - trial on run 17 to the placed database (``ECO_TRIAL`` = 1): 3,924
+       nets touched, 2,432 wires removed, every net with guides; no routed
+       run yet, so still listed in ``signoff/pending``
+   * - R37
+     - The frozen flow's routed ECO removed every signal wire to change
+       48 nets, and the router then routed the whole die again (3 hours
+       43 minutes in run 17), the clock tree too. Keeping the wires
+       does not help with the router's stock schedule: on a database with
+       wires its first three passes run in its incremental mode, each
+       over the whole die (55 and 61 minutes in run 20), and cannot move a
+       kept wire, while the first already counts 5,154 violations at the
+       kept routes (1,067 M1 and 2,094 M2 spacing). Its third pass can
+       also stop with DRT-1231 at a pin of a net that the ECO never
+       touched (run 20, after two hours), and starting again repeats
+       the passes.
+     - serious
+     - ``flow/incremental.tcl``: the ECO sequence of ``signoff help
+       closing`` for both ECOs (snapshot, incremental global route from
+       before the first edit, legalization with unchanged cells locked,
+       wires removed only where pins changed or moved, guide and wire
+       checks) (8220637, 0067172); the detailed route by steps, one
+       incremental pass and then only marker passes (ecfba63); a pass
+       stopped by DRT-1231 ends there and the next, offset pass goes on
+       (8184449).
+     - ``scripts/test_incremental.tcl`` on the gcd example (three tests
+       pass; the wire check fails on a stand-in router that routes
+       nothing); run 21 (``runs/run20.rst``)

@@ -8,26 +8,28 @@ global routes at global route, and extracted by the sign-off run once
 routed. Hold is the worst hold slack at FF. Cells are placed standard cells
 without taps and fill. Area is the standard-cell area.
 
-=====  =========  ======  ==================  ========  =========  ====  ========  =====  ========  =======================
-run    commit     LANES   stage reached       WNS ps    TNS ps     hold  overflow  DRC    cells     area um2 (core util.)
-=====  =========  ======  ==================  ========  =========  ====  ========  =====  ========  =======================
-1      ac9cf4b    16      detailed placement  -421.3    -850,349   --    --        --     69,637 *  9,002 * (55%)
-5      ac9cf4b+   16      detailed placement  -109.6    -487.3     --    --        --     68,349    10,030 (53.9%)
-6      14256c1    8       detailed placement  -2.2      -21.0      --    --        --     64,983    9,817 (54.3%)
-7      cc2e1f1    8       detailed placement  -2.2      -21.0      --    --        --     64,983    9,817 (54.3%)
-8      d2f4746+   8       tree and repair     -39.7     -11,087    --    --        --     --        --
-9      168d75f+   8       global route        -42.7     -11,507    --    0         --     --        --
-10     a093589+   8       tree and repair     -58.2     -14,318    --    --        --     --        --
-11     3cb885b    8       detailed route      -4.3      -24.6      -6.8  0         16       72,852    11,048
-12     99d3832    8       sign-off run        -55.1     -263       +3.8  0         0        73,145    11,080 (59.8%)
-13     57763bc+   8       global route        -51.1     -155.1     --    0         --       73,614    --
-14     57763bc    8       global route        -15.3     -15.6      --    0         --       72,359    --
-15     4a8f404    8       sign-off run        -37.9     -37.9      +3.0  0         0        72,341    11,042
-16     59efc78    8       global route        -20.9     -814.5     --    0         --       72,374    --
-17     7b95d68    8       sign-off run        +22.5     0          +1.8  0         0        72,363    11,045
-18     b5519fd    8       kit-update ECO      +14.0 *   0          +1.5  0         open     73,824    11,211
-19     9f2463c    8       kit-update ECO      -0.65     -0.65      -14.5 0         0        73,855    11,212
-=====  =========  ======  ==================  ========  =========  ====  ========  =====  ========  =======================
+=====  =========  ======  ==================  ========  =========  =====  ========  =====  ========  =======================
+run    commit     LANES   stage reached       WNS ps    TNS ps     hold   overflow  DRC    cells     area um2 (core util.)
+=====  =========  ======  ==================  ========  =========  =====  ========  =====  ========  =======================
+1      ac9cf4b    16      detailed placement  -421.3    -850,349   --     --        --     69,637 *  9,002 * (55%)
+5      ac9cf4b+   16      detailed placement  -109.6    -487.3     --     --        --     68,349    10,030 (53.9%)
+6      14256c1    8       detailed placement  -2.2      -21.0      --     --        --     64,983    9,817 (54.3%)
+7      cc2e1f1    8       detailed placement  -2.2      -21.0      --     --        --     64,983    9,817 (54.3%)
+8      d2f4746+   8       tree and repair     -39.7     -11,087    --     --        --     --        --
+9      168d75f+   8       global route        -42.7     -11,507    --     0         --     --        --
+10     a093589+   8       tree and repair     -58.2     -14,318    --     --        --     --        --
+11     3cb885b    8       detailed route      -4.3      -24.6      -6.8   0         16     72,852    11,048
+12     99d3832    8       sign-off run        -55.1     -263       +3.8   0         0      73,145    11,080 (59.8%)
+13     57763bc+   8       global route        -51.1     -155.1     --     0         --     73,614    --
+14     57763bc    8       global route        -15.3     -15.6      --     0         --     72,359    --
+15     4a8f404    8       sign-off run        -37.9     -37.9      +3.0   0         0      72,341    11,042
+16     59efc78    8       global route        -20.9     -814.5     --     0         --     72,374    --
+17     7b95d68    8       sign-off run        +22.5     0          +1.8   0         0      72,363    11,045
+18     b5519fd    8       kit-update ECO      +14.0 *   0          +1.5   0         open   73,824    11,211
+19     9f2463c    8       kit-update ECO      -0.65     -0.65      -14.5  0         0      73,855    11,212
+20     0067172    8       routed ECO stopped  +29.4 *   0          +3.3   0         3,213  72,469    --
+21     8184449    8       routed ECO, pass 2  +29.4 *   0          +3.3   0         1,211  72,469    --
+=====  =========  ======  ==================  ========  =========  =====  ========  =====  ========  =======================
 
 ``*`` synthesis count, before placement. ``--`` not run at that stage.
 Run 11's timing is from global route, and its router was stopped in pass 7
@@ -60,7 +62,14 @@ stands for the 1,442 open nets that LVS found, with DRC not reached. Run 19 is
 the kit-update ECO again with one plain global route and the slow-net
 split (``run19.rst``): every net routed, and its row gives its sign-off
 run on the ECO's extraction with the new rules, which fails slack, hold
-and slew after the full reroute.
+and slew after the full reroute. Runs 20 and 21 are the routed ECO that
+keeps every wire that it does not touch, on run 15's detailed route
+(``run20.rst``): their timing and hold are the ECO's own on the extraction
+of run 15's route, with estimates for the changed nets (``*``), and the
+DRC column gives the router's count after its last ended pass.
+Run 20 ran the router's stock schedule and was stopped after DRT-1231 in
+its third pass; run 21 routes by steps, and the end of the session
+stopped it in its third pass.
 
 Run 1 took the RTL while its back end was still being written (the tree of
 commit ac9cf4b is close to it), and run 5 an intermediate state between
@@ -112,6 +121,8 @@ Records:
 * ``run17.rst``: run 15's routed ECO, its sign-off run and own checks
 * ``run17-signoff.txt`` and ``run17-paths.rst``: run 17's sign-off summary
   and worst paths
+* ``run20.rst``: runs 20 and 21, the routed ECO that keeps the wires of
+  the nets that it does not touch, with the stock and the step schedule
 * ``othrys_hsr_routed.png``: run 17's routed wires
 * ``othrys_hsr_floorplan.png``: run 15's cells by unit at its second
   global-route repair, written by ``scripts/placement_map.py``
