@@ -28,7 +28,7 @@ run    commit     LANES   stage reached       WNS ps    TNS ps     hold   overfl
 18     b5519fd    8       kit-update ECO      +14.0 *   0          +1.5   0         open   73,824    11,211
 19     9f2463c    8       kit-update ECO      -0.65     -0.65      -14.5  0         0      73,855    11,212
 20     0067172    8       routed ECO stopped  +29.4 *   0          +3.3   0         3,213  72,469    --
-21     8184449    8       routed ECO, pass 2  +29.4 *   0          +3.3   0         1,211  72,469    --
+21     8184449    8       routed ECO, pass 3  +29.4 *   0          +3.3   0         10     72,469    --
 =====  =========  ======  ==================  ========  =========  =====  ========  =====  ========  =======================
 
 ``*`` synthesis count, before placement. ``--`` not run at that stage.
@@ -69,7 +69,7 @@ of run 15's route, with estimates for the changed nets (``*``), and the
 DRC column gives the router's count after its last ended pass.
 Run 20 ran the router's stock schedule and was stopped after DRT-1231 in
 its third pass; run 21 routes by steps, and the end of the session
-stopped it in its third pass.
+stopped it in its fourth pass.
 
 Run 1 took the RTL while its back end was still being written (the tree of
 commit ac9cf4b is close to it), and run 5 an intermediate state between

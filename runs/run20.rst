@@ -107,7 +107,8 @@ pass   mode (clip 7)                         minutes  violations
 =====  ====================================  =======  ==========
 0      incremental, offset 0                 60       5,154
 1      markers, offset 0                     72       1,211
-2      markers, offset -1                    running  --
+2      markers, offset -1                    24       10
+3      markers, offset -2                    running  --
 =====  ====================================  =======  ==========
 
 Pass 0 gave the same 5,154 violations as run 20's first pass. After
@@ -121,7 +122,7 @@ database, no sign-off run and no slack or slew figure after the route.
 What it has shown: the step route runs on the full design, its first
 marker pass removes violations at kept wires that the stock schedule's
 second pass could not (1,211 against 3,213), and no pass stopped with
-DRT-1231 through pass 1. The next session routes it again from the
+DRT-1231 through pass 2, which left 10 violations after 24 minutes. The next session routes it again from the
 committed scripts; at this rate the whole stage takes about as long as
 run 17's full reroute (3 hours 51 minutes), since the first two passes
 each cover the whole die.
