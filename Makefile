@@ -16,6 +16,7 @@ CORES_eco ?= 14
 INPUTS_clock_split = $(PROJECT_DIR)/flow/buffer.tcl
 INPUTS_global_route = $(PROJECT_DIR)/flow/buffer.tcl
 INPUTS_route_repair = $(PROJECT_DIR)/flow/route_rc.tcl
+INPUTS_vt_swap = $(PROJECT_DIR)/flow/extract.tcl
 INPUTS_eco = $(PROJECT_DIR)/flow/buffer.tcl $(PROJECT_DIR)/flow/extract.tcl $(PROJECT_DIR)/flow/incremental.tcl \
   $(PROJECT_DIR)/eco/split.tcl
 FLOW_HOME   ?= /opt/orfs/flow
@@ -43,7 +44,7 @@ RUN_TIME = env time -f 'Elapsed %e s, peak memory %M KB'
 .DELETE_ON_ERROR:
 .PHONY: ci synth floorplan tapcell scan_swap pdn global_place scan_stitch \
   repair_design repair_timing detail_place place cts scan_order cts_repair shift_hold clock_split \
-  global_route route_repair fill detail_route eco final route ci-flow checks signoff scan-shift four-state group-slack views clean FORCE
+  global_route route_repair fill detail_route eco vt_swap final route ci-flow checks signoff scan-shift four-state group-slack views clean FORCE
 
 # A stage restarts when the content of its inputs changes. Each stamp holds
 # the hashes of the stage's inputs and is rewritten only when they differ,
@@ -118,7 +119,8 @@ $(eval $(call tree_stage,route_repair,6_1_global_route,6_1_route_repair))
 $(eval $(call stage,fill,6_1_route_repair,6_2_fill))
 $(eval $(call stage,detail_route,6_2_fill,6_3_detail_route))
 $(eval $(call tree_stage,eco,6_3_detail_route,6_4_eco))
-$(eval $(call stage,final,6_4_eco,6_final))
+$(eval $(call tree_stage,vt_swap,6_4_eco,6_5_vt_swap))
+$(eval $(call stage,final,6_5_vt_swap,6_final))
 
 floorplan: $(BUILD)/2_1_floorplan.odb
 place: $(BUILD)/4_5_detail_place.odb

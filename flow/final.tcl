@@ -1,5 +1,5 @@
 source $::env(PROJECT_DIR)/flow/common.tcl
-load_stage 6_4_eco
+load_stage 6_5_vt_swap
 
 # Database, DEF and netlist
 write_db $build/6_final.odb
