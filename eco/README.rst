@@ -19,15 +19,21 @@ make target            result (in ``ECO_BUILD``)
 ``eco-before``         ``frozen_kit.spef`` and ``reports/eco_before.rpt``:
                        the frozen layout's slack on the old and the new
                        extraction
-``eco-route``          ``6_4_eco.odb``: replacement, repair, legalization,
-                       fill and a detailed route of every signal net
-                       (``eco/eco_route.tcl``);
+``eco-route``          ``6_4_eco.odb``: replacement, repair, legalization
+                       with the unchanged cells locked, fill, and a
+                       detailed route of the nets whose pins changed or
+                       moved, every other wire kept
+                       (``eco/eco_route.tcl``, ``flow/incremental.tcl``);
                        ``reports/eco_changes.rpt`` counts what changed
 ``eco-route-open``     ``6_4_eco.odb`` again, with every net that had no
                        wire routed and the other wires kept
                        (``eco/route_open.tcl``; run 18 needed it, the
                        fixed ``eco-route`` does not); not a stage of
                        ``eco-final``
+``eco-vt``             ``6_5_vt_swap.odb``: the driver of each pin over
+                       310 ps of slew on the ECO's extraction takes its
+                       SLVT flavour, with no wire changed
+                       (``flow/vt_swap.tcl``; ``reports/vt_swap.rpt``)
 ``eco-final``          ``6_final.*`` (odb, DEF, netlists, GDS, SPEF, LEF),
                        ``reports/eco_summary.rpt`` (slack before and
                        after), and ``scripts/banned_cells.tcl`` on the result
@@ -72,8 +78,11 @@ started after the replacement and the repair takes their new nets as
 routed and gives them no guide, and the detailed router then passes them
 by without a word: run 18 left 1,442 nets open so, and
 ``eco/route_open.tcl`` routed them afterwards with the other wires kept.
-The ECO therefore makes one plain global route after legalization, and
+The ECO therefore starts the incremental global route before its first
+edit (``global_route -start_incremental``), ends it after legalization, and
 stops if any net of two pins or more lacks a guide before the detailed
-route or a wire after it. One AO222x2 in place of a
+route or a wire after it (``flow/incremental.tcl``). Runs 18 and 19 removed
+every signal wire, the clock tree's too; the ECO now removes only the wires
+of the nets whose pins changed or moved. One AO222x2 in place of a
 MAJx2 cost about 15 ps a carry stage at SS (the counter loop fell from
 +30.6 to -86.0 ps on global routes), hence the NAND form.

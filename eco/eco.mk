@@ -3,6 +3,7 @@
 # variables. The ECO works on a frozen build folder and writes its own:
 #   make kit-update   banned list, layer RC and RCX rules of the updated kit
 #   make eco-route    replacement, repair and route (6_4_eco.odb)
+#   make eco-vt       slew trim by Vt swap, without routing (6_5_vt_swap.odb)
 #   make eco-final    database, DEF, netlists, GDS, SPEF, LEF; slack report
 #                     and the banned-cell check of the result
 #   make eco-views    hand-off views (make views builds them too)
@@ -35,7 +36,7 @@ ECO_ENV = PROJECT_DIR=$(PROJECT_DIR) BUILD=$(ECO_BUILD) FROZEN_BUILD=$(FROZEN_BU
   ECO_SHIFT_SETUP=$(ECO_SHIFT_SETUP) ECO_MAJ_STYLE=$(ECO_MAJ_STYLE)
 ECO_OPENROAD = $(RUN_TIME) env $(ECO_ENV) $(OPENROAD) -no_init -no_splash -threads $(ECO_CORES) -exit
 
-.PHONY: kit-update eco-before eco-route eco-route-open eco-final eco-views eco-banned
+.PHONY: kit-update eco-before eco-route eco-route-open eco-vt eco-final eco-views eco-banned
 
 # As the Makefile's stamp, in the ECO's build folder
 define eco_stamp
@@ -96,13 +97,27 @@ eco-route: $(ECO_BUILD)/6_4_eco.odb
 eco-route-open:
 	set -o pipefail; $(ECO_OPENROAD) $(PROJECT_DIR)/eco/route_open.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_4_eco_open.log
 
+# Slew trim without routing (flow/vt_swap.tcl) on the ECO's extraction with
+# the kit update's rules; no swap brings in a banned cell
+ECO_VT_INPUTS = $(ECO_BUILD)/6_4_eco.odb $(ECO_KIT)/rcx_patterns_kit.rules $(ECO_KIT)/banned_cells.txt \
+  $(PROJECT_DIR)/flow/vt_swap.tcl $(PROJECT_DIR)/eco/extract.tcl $(PROJECT_DIR)/flow/corners.tcl $(COMMON)
+
+$(ECO_STAMPS)/eco_vt: $(ECO_BUILD)/6_4_eco.odb FORCE
+	$(call eco_stamp,$(ECO_VT_INPUTS),$(DONT_USE))
+
+$(ECO_BUILD)/6_5_vt_swap.odb: $(ECO_STAMPS)/eco_vt
+	set -o pipefail; VT_SWAP_RULES=$(ECO_KIT)/rcx_patterns_kit.rules VT_SWAP_BANNED=$(ECO_KIT)/banned_cells.txt \
+	  $(ECO_OPENROAD) $(PROJECT_DIR)/flow/vt_swap.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_5_vt_swap.log
+
+eco-vt: $(ECO_BUILD)/6_5_vt_swap.odb
+
 # Final files, slack on the new extraction, and no banned cell left
-ECO_FINAL_INPUTS = $(ECO_BUILD)/6_4_eco.odb $(ECO_KIT)/rcx_patterns_kit.rules $(ECO_KIT)/banned_cells.txt \
+ECO_FINAL_INPUTS = $(ECO_BUILD)/6_5_vt_swap.odb $(ECO_KIT)/rcx_patterns_kit.rules $(ECO_KIT)/banned_cells.txt \
   $(addprefix $(PROJECT_DIR)/eco/,final.tcl report.tcl figures.tcl kit.tcl) \
   $(ECO_BUILD)/reports/eco_before.rpt \
   $(PROJECT_DIR)/scripts/banned_cells.tcl $(PROJECT_DIR)/flow/corners.tcl $(COMMON)
 
-$(ECO_STAMPS)/eco_final: $(ECO_BUILD)/6_4_eco.odb FORCE
+$(ECO_STAMPS)/eco_final: $(ECO_BUILD)/6_5_vt_swap.odb FORCE
 	$(call eco_stamp,$(ECO_FINAL_INPUTS))
 
 $(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/eco_final

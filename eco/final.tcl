@@ -2,7 +2,7 @@
 # database, DEF, netlists, GDS, then SPEF (with the kit update's RCX rules)
 # and the abstract, from the ECO's routed database
 source $::env(PROJECT_DIR)/flow/common.tcl
-load_stage 6_4_eco
+load_stage 6_5_vt_swap
 
 # Database, DEF and netlist
 write_db $build/6_final.odb

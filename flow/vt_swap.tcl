@@ -6,6 +6,9 @@
 # wire stays as the detailed route left it.
 # A swap that leaves a hold miss at any corner on the driver's output is
 # undone. Clock-tree cells are left alone, so the tree's arrivals stay.
+# Scan flops are swapped too: SDF* is on the don't-use list only so that
+# synthesis and repair bring in none, and a swap keeps the cell's function
+# and pins.
 source $::env(PROJECT_DIR)/flow/corners.tcl
 set input [expr {[info exists ::env(VT_SWAP_INPUT)] ? $::env(VT_SWAP_INPUT) : "6_4_eco"}]
 set output [expr {[info exists ::env(VT_SWAP_OUTPUT)] ? $::env(VT_SWAP_OUTPUT) : "6_5_vt_swap"}]
@@ -16,12 +19,27 @@ set input_odb [expr {[file extension $input] eq ".odb" ? $input : "$build/$input
 # Extraction drops the router's patches from the database that it reads,
 # so it runs in a session of its own.
 # VT_SWAP_SPEF names an extraction of the same database to read instead.
+# The kit-update ECO gives its own extraction rules (VT_SWAP_RULES) and its
+# list of banned cells (VT_SWAP_BANNED), which no swap may bring in.
 if {[info exists ::env(VT_SWAP_SPEF)]} {
   set spef $::env(VT_SWAP_SPEF)
+} elseif {[info exists ::env(VT_SWAP_RULES)]} {
+  set spef $build/${output}_input.spef
+  exec env ODB=$input_odb SPEF=$spef RULES=$::env(VT_SWAP_RULES) \
+    openroad -no_init -no_splash -exit $project/eco/extract.tcl >@ stdout 2>@ stderr
 } else {
   set spef $build/${output}_input.spef
   exec env ODB=$input_odb SPEF=$spef \
     openroad -no_init -no_splash -exit $project/flow/extract.tcl >@ stdout 2>@ stderr
+}
+set banned {}
+if {[info exists ::env(VT_SWAP_BANNED)]} {
+  set channel [open $::env(VT_SWAP_BANNED) r]
+  set banned [lsearch -all -inline -not [split [string trim [read $channel]] "\n"] {}]
+  close $channel
+  if {[llength $banned] == 0} {
+    error "vt_swap: no cell in $::env(VT_SWAP_BANNED)"
+  }
 }
 foreach corner $corners {
   read_spef -corner $corner $spef
@@ -105,6 +123,9 @@ proc vt_driver {name} {
   set new_master [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
   if {$new_master eq "NULL"} {
     return [list {} "no SLVT flavour of $master"]
+  }
+  if {[lsearch -exact $::banned [$new_master getName]] >= 0} {
+    return [list {} "[$new_master getName] is banned"]
   }
   return [list $driver $new_master]
 }
