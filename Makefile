@@ -16,7 +16,7 @@ CORES_eco ?= 14
 INPUTS_clock_split = $(PROJECT_DIR)/flow/buffer.tcl
 INPUTS_global_route = $(PROJECT_DIR)/flow/buffer.tcl
 INPUTS_route_repair = $(PROJECT_DIR)/flow/route_rc.tcl
-INPUTS_vt_swap = $(PROJECT_DIR)/flow/extract.tcl
+INPUTS_vt_swap = $(PROJECT_DIR)/flow/extract.tcl $(PROJECT_DIR)/flow/clock_vt.tcl
 INPUTS_eco = $(PROJECT_DIR)/flow/buffer.tcl $(PROJECT_DIR)/flow/extract.tcl $(PROJECT_DIR)/flow/incremental.tcl \
   $(PROJECT_DIR)/eco/split.tcl
 FLOW_HOME   ?= /opt/orfs/flow

@@ -100,7 +100,8 @@ eco-route-open:
 # Slew trim without routing (flow/vt_swap.tcl) on the ECO's extraction with
 # the kit update's rules; no swap brings in a banned cell
 ECO_VT_INPUTS = $(ECO_BUILD)/6_4_eco.odb $(ECO_KIT)/rcx_patterns_kit.rules $(ECO_KIT)/banned_cells.txt \
-  $(PROJECT_DIR)/flow/vt_swap.tcl $(PROJECT_DIR)/eco/extract.tcl $(PROJECT_DIR)/flow/corners.tcl $(COMMON)
+  $(PROJECT_DIR)/flow/vt_swap.tcl $(PROJECT_DIR)/flow/clock_vt.tcl $(PROJECT_DIR)/eco/extract.tcl \
+  $(PROJECT_DIR)/flow/corners.tcl $(COMMON)
 
 $(ECO_STAMPS)/eco_vt: $(ECO_BUILD)/6_4_eco.odb FORCE
 	$(call eco_stamp,$(ECO_VT_INPUTS),$(DONT_USE))

@@ -1,11 +1,14 @@
-# Slew repair on the routed database without routing: the driver of each
-# input pin whose slew is over the limit on the extraction, at any corner,
-# takes its SLVT flavour. LVT and SLVT cells of one size have the same
-# outline and pins (the 'closing' notes of the sign-off command: swapping
-# between flavours on a routed database needs no new routing), so every
-# wire stays as the detailed route left it.
-# A swap that leaves a hold miss at any corner on the driver's output is
-# undone. Clock-tree cells are left alone, so the tree's arrivals stay.
+# Vt trims on the routed database, without routing. LVT and SLVT cells of
+# one size have the same outline and pins (the 'closing' notes of the
+# sign-off command: swapping between flavours on a routed database needs
+# no new routing), so every wire stays as the detailed route left it.
+# 1. Clock trims at SS (flow/clock_vt.tcl, in a session of its own, since
+#    it loads the slow corner alone): the register files' lead and the
+#    clk registers' spread.
+# 2. Slew trims at SS, TT and FF: the driver of each input pin whose slew
+#    is over the target on the extraction takes its SLVT flavour. A swap
+#    that leaves a hold miss at any corner on the driver's output is
+#    undone. Clock-tree cells are left to the clock trims.
 # Scan flops are swapped too: SDF* is on the don't-use list only so that
 # synthesis and repair bring in none, and a swap keeps the cell's function
 # and pins.
@@ -13,11 +16,11 @@ source $::env(PROJECT_DIR)/flow/corners.tcl
 set input [expr {[info exists ::env(VT_SWAP_INPUT)] ? $::env(VT_SWAP_INPUT) : "6_4_eco"}]
 set output [expr {[info exists ::env(VT_SWAP_OUTPUT)] ? $::env(VT_SWAP_OUTPUT) : "6_5_vt_swap"}]
 set corners {SS TT FF}
-load_corners $input $corners
 set input_odb [expr {[file extension $input] eq ".odb" ? $input : "$build/$input.odb"}]
 
 # Extraction drops the router's patches from the database that it reads,
-# so it runs in a session of its own.
+# so it runs in a session of its own. No trim changes a wire, so the one
+# extraction serves both.
 # VT_SWAP_SPEF names an extraction of the same database to read instead.
 # The kit-update ECO gives its own extraction rules (VT_SWAP_RULES) and its
 # list of banned cells (VT_SWAP_BANNED), which no swap may bring in.
@@ -32,6 +35,13 @@ if {[info exists ::env(VT_SWAP_SPEF)]} {
   exec env ODB=$input_odb SPEF=$spef \
     openroad -no_init -no_splash -exit $project/flow/extract.tcl >@ stdout 2>@ stderr
 }
+
+# Clock trims
+file mkdir $build/reports
+exec env ODB=$input_odb SPEF=$spef OUT=$build/${output}_clock.odb REPORT=$build/reports/clock_vt.rpt \
+  openroad -no_init -no_splash -exit $project/flow/clock_vt.tcl >@ stdout 2>@ stderr
+load_corners $build/${output}_clock.odb $corners
+
 set banned {}
 if {[info exists ::env(VT_SWAP_BANNED)]} {
   set channel [open $::env(VT_SWAP_BANNED) r]
