@@ -3,13 +3,13 @@ Design review
 
 The plan was read against the requirements before any RTL was written, and
 concrete cases were worked through it by reading and arithmetic. A second
-reading of the plan later added R15 to R18, and the records of runs 12
-and 13 added R19 to R27, those of runs 15 to 17 R28 to R31, and those
-of runs 18 to 21 R32 to R37, which are findings about the layout flow
-and its constraints rather than the plan. Each row gives the failing case
-as it stood in the plan, the fix that the design now carries, and the test
-or run that covers it. Test names are the bench runs of the verification
-plan (``+test=NAME``).
+reading of the plan later added R15 to R18, and the records of runs 12 and
+13 added R19 to R27, those of runs 15 to 17 R28 to R31, and those of runs
+18 to 21 R32 to R37, and the trims of run 22 R38 and R39, which are
+findings about the layout flow and its constraints rather than the plan.
+Each row gives the failing case as it stood in the plan, the fix that the
+design now carries, and the test or run that covers it. Test names are the
+bench runs of the verification plan (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -401,3 +401,38 @@ plan (``+test=NAME``).
      - ``scripts/test_incremental.tcl`` on the gcd example (three tests
        pass; the wire check fails on a stand-in router that routes
        nothing); run 21 (``runs/run20.rst``)
+   * - R38
+     - A routed design's last slew misses can only be repaired by
+       buffers, and each buffer costs another routed ECO of about three
+       hours (run 17: 32 pins over 320 ps at SS, most of them loads of
+       release-map flops and of buffers that repair placed before the
+       route).
+     - moderate
+     - ``flow/vt_swap.tcl`` (stage ``vt_swap`` and the kit-update ECO's
+       ``eco-vt``): the driver of each pin over 310 ps on the routed
+       extraction takes its SLVT flavour, whose outline and pins are the
+       LVT cell's, so no wire changes; a swap that leaves a hold miss on
+       the driver's output is undone (a9e5f13, 648c94f).
+     - on run 17's final database: 16 drivers, 45 pins over 320 ps at
+       any corner down to 23 (worst 372.9 to 345.2 ps); on run 19's: 29
+       drivers, 82 down to 23; setup and hold unchanged in both; run 22
+       (``runs/run22.rst``): no pin over 310 ps after its routed ECO, so
+       no swap, and its sign-off run passes slew at every corner (worst
+       0.259 ns)
+   * - R39
+     - The clock targets of the specification missed by a few ps at SS
+       and FF after the route (run 17: clk spread 81.1 ps, four register
+       files 27.3 to 30.0 ps ahead of their flops at SS, one 13.9 ps at
+       FF), and only a new tree stage, thus a new frozen build, could
+       move them.
+     - moderate
+     - ``flow/clock_vt.tcl`` (first part of ``vt_swap``): at SS, each
+       register file under 33 ps of lead takes SLVT on the buffers that
+       clock it alone, leaf first; the buffers above the latest clk
+       registers take SLVT while the spread narrows to 78 ps (f4e684c).
+     - on run 17's final database: 8 buffers; ``scripts/check_clock.tcl``
+       passes at SS (spread 77.9 ps, lead at least 34.0 ps) and at FF
+       (lead at least 16.1 ps), SS setup and FF hold unchanged; run 22:
+       6 buffers, the clock check passes at SS (spread 77.2 ps, lead
+       33.5 ps at least), TT and FF (16.4 ps at least), and its sign-off
+       run ends ``SIGNOFF PASS``

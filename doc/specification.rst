@@ -223,6 +223,16 @@ the fast corner, by about 21 ps on run 12, so 60 ps at SS leaves about
 extracted wires and asks for 30 ps to 100 ps at SS and at least 15 ps at
 FF.
 
+The routed design's last few picoseconds are trimmed without a wire
+changed (``flow/clock_vt.tcl``, in the ``vt_swap`` stage after the routed
+ECO): on the extraction at SS, each register file under 33 ps of lead
+takes SLVT on the buffers that clock it alone, leaf first, and the buffers
+above the latest ``clk`` registers take SLVT while the spread is over
+78 ps. An SLVT buffer has its LVT twin's outline and pins. On run 22 six
+BUFx12 were swapped (five macro leaves and one gated-clock buffer): the
+leads came to 33.5 ps to 77.2 ps at SS and 16.4 ps to 40.0 ps at FF, and
+the ``clk`` spread to 77.2 ps at SS.
+
 The scan chains are stitched by place after global placement, before any
 clock arrival is known. Right after the tree each chain is put in order
 again from late to early clock arrival at FF, in bins of 10 ps, and each bin
@@ -335,6 +345,10 @@ estimated margins were 97.2 ps and 208.6 ps. They were taken out again
 (the RTL is run 15's, aa4deb4's), because a new layout needs a frozen build
 of about six hours and two full-reroute ECOs before release, while run 15
 is routed. The kit-update ECO on run 15 shows what the short margin costs.
+On run 22, the signed-off frozen design, the interpolation keeps 28.9 ps
+and the counter loop 125.5 ps. Every logic cell of the worst
+interpolation path is SLVT already, so no Vt swap can give the rest of
+the margin; it stays a listed miss.
 
 Repair margins
 ~~~~~~~~~~~~~~
@@ -354,11 +368,17 @@ stage                  setup      hold       slew and capacitance
 placement              none       none       20%
 clock tree             30 ps      10 ps      20%
 global route (twice)   40 ps      10 ps      20%
-routed ECO             20 ps      3 ps       none (extracted wires)
+routed ECO             20 ps      3 ps       20% (extracted wires)
+Vt trims               --         0 ps       10 ps under the limit
 =====================  =========  =========  ==========================
 
 The routed ECO works on extracted parasitics, so its margins cover only
-the change that its own rerouting makes.
+the change that its own rerouting makes. Run 17's routed ECO repaired
+without a slew margin and left 32 pins over the limit at SS; with 20%,
+and with every net whose extracted load slew is over 256 ps split, run 22
+left none. The Vt trims after it (``flow/vt_swap.tcl``) swap the driver
+of any pin over 310 ps to SLVT, and undo a swap that leaves a hold miss on
+its output; on run 22 no pin was over.
 
 Run 15 left its last global-route repair at -15.3 ps, and extraction gave
 -37.9 ps on the same path (22.6 ps optimistic, inside the spread above).
