@@ -128,11 +128,37 @@ launching and capturing flops are LVT.
 The Kogge-Stone adds of a2a7bb2 and 211c770 reached 97.2 ps on run 16's
 global-route estimates, and need a new frozen build.
 
+Hand-off views and the kit-update ECO's first steps
+---------------------------------------------------
+
+``flow/views.tcl`` wrote run 22's views into ``build/othrys_hsr/views``
+(Liberty at SS, TT and FF, one session a corner; the SDC of each mode;
+the SPEF under each corner's name), run directly rather than by ``make
+views``, whose stamps would have rebuilt the design from its first
+changed stage. They are not committed.
+
+``ECO_TRIAL=1 make eco-route`` (eco scripts of 579f76a) took the
+kit-update ECO on run 22's final files to its placed database in 22.5
+minutes (``build/othrys_hsr_eco``), and stopped there by design:
+
+* run 22 on the kit update's extraction: SS setup +28.9 to +1.1 ps,
+  interpolation 28.9 to 15.9 ps, counter loop 91.5 to 74.6 ps (on the
+  ECO's own path groups), FF hold +3.3 to +3.2 ps;
+* 657 MAJx2 (566 LVT, 91 SLVT) replaced by 1,971 cells; SS setup -22.7
+  ps on placement estimates with 9 endpoints failing, +10.4 ps after the
+  setup repair (interpolation 10.4 ps, counter loop 90.1 ps); no hold
+  endpoint failing, FF hold +6.4 ps;
+* 3,707 nets touched (1,389 new) and 2,318 wires removed, every net with
+  guides.
+
+Its detailed route (about three hours at run 22's rate) and sign-off run
+did not fit in this session.
+
 Not done
 --------
 
-* The kit-update ECO has not run on run 22 (its route alone takes about
-  three hours).
+* The kit-update ECO has not been routed on run 22 (its route alone takes
+  about three hours), so it has no sign-off run, no views and no release.
 * No clean checkout's ``make signoff`` has run in one session: run 22's
   figures come from run 15's build folder taken through the stages that
   changed since (``routed_run`` in ``signoff/pending``).
