@@ -8,26 +8,19 @@ slave for control. The block is 205.20 um by 129.06 um, holds the 18
 runs ``clk`` at 0.952 ns at SS. Ports, records and registers are in the
 interface document (Othrys-HSR interface).
 
-The measured figures here are from run 17, the frozen design's latest
-routed database (``runs/run17.rst``): run 15's build (RTL of commit
-aa4deb4) through the routed ECO. Its sign-off run ends ``SIGNOFF OPEN``,
-so these views are a preliminary hand-off. The open items are listed in
-``signoff/pending``. The ones that matter at the chip are Liberty slew (32
-pins over 320 ps at SS, worst 0.373 ns, which the delay tables cover only
-by extrapolation) and the register files' clock lead over their flops,
-under the project's own limit at four macros at SS and one at FF (see
-`Register file model`_). Setup and hold are met at every corner in both
-modes (+22.5 ps at SS, +1.8 ps hold at FF).
+The measured figures here are from run 22, the frozen design's signed-off
+routed database (``runs/run22.rst``): run 15's build (RTL of commit
+aa4deb4) through the routed ECO that keeps the wires it does not touch,
+the Vt trims and the final files. Its sign-off run ends ``SIGNOFF PASS``
+(28 checks), with setup met at every corner in both modes (+28.9 ps at
+SS), hold met (+3.3 ps at FF) and no pin over Liberty's 320 ps slew
+(worst 0.259 ns). The project's clock check passes at SS, TT and FF.
+What stays open is listed in ``signoff/pending``: the interpolation's
+margin for the kit update (28.9 ps against 60 ps), and that the figures
+come from run 15's build folder taken through the later stages, not from
+one build of a clean checkout.
 
-The kit-update ECO's build is not ready for hand-off. Its latest run on
-run 17 (run 19, ``runs/run19.rst``) routed every net, but its sign-off
-run fails setup at SS by 0.65 ps at one endpoint and hold at FF by up to
-14.5 ps at 17, and 91 pins are over the 320 ps slew at SS; its clock
-spread at SS is 89.1 ps and two register-file clock pins lead their
-flops by less than 30 ps at SS (16.3 ps at the least). Its views were
-written from run 19's files by the same scripts, but they are not a
-hand-off until the ECO passes sign-off. The frozen build's views were made from run 17's final files
-(``flow/views.tcl``, one session per corner and mode).
+KIT_ECO_PARAGRAPH
 
 Views
 -----
@@ -108,8 +101,11 @@ VSS    ground  M9      19          1.6 um     10.8 um pitch, first at
 Each strap runs from y = 1.071 um to y = 127.989 um. M8 and M9 carry only
 power inside the block, and its signals route on M2 to M7. The chip's grid
 must land on every strap. Static IR drop inside the block was 1.11%
-(7.8 mV) on the bench's workload at 125.8 mW, of which 104.3 mW is the
-register files' Liberty power.
+(7.8 mV) on VDD and 1.20% (8.4 mV) on VSS on the bench's workload at
+125.8 mW, of which 104.3 mW is the register files' Liberty power (run 22).
+That is about 5.8 mW a register file, where the requirements budget
+1.5 mW for each; the grid was judged at the higher figure, so the drop at
+1.5 mW a register file is lower than the one given.
 
 Signal pins
 -----------
@@ -147,13 +143,13 @@ latency) from the clock pins to the registers:
 =========  =========  =========  =========
 clock      SS         TT         FF
 =========  =========  =========  =========
-``clk``    344.7 ps   253.0 ps   201.2 ps
-``pclk``   164.4 ps   119.4 ps   93.8 ps
+``clk``    344.4 ps   252.8 ps   201.0 ps
+``pclk``   165.0 ps   119.8 ps   94.1 ps
 =========  =========  =========  =========
 
-These are run 17's, on the one extraction of the kit's rules. The spread of
-``clk`` between its earliest and latest register is 81.1 ps at SS, 61.8 ps
-at TT and 50.3 ps at FF.
+These are run 22's, on the one extraction of the kit's rules. The spread of
+``clk`` between its earliest and latest register is 77.2 ps at SS, 58.6 ps
+at TT and 47.6 ps at FF.
 
 Interface timing
 ----------------
@@ -212,13 +208,11 @@ flop that samples the other clock or a reset pin never ends a chain.
 ``scripts/scan_shift.sh`` shifted a pattern through all 16 chains of the
 final netlist and found each of the right length and polarity, and the
 chains of a stopped clock held their data. That run is two-state and has
-no delays (run 17: 109 s, pass). In shift-mode timing ``scan_en`` is timed
+no delays (run 22: 131 s, pass). In shift-mode timing ``scan_en`` is timed
 against each domain's own 10 ns clock, and its network is buffered by the
-flow's repair with its case analysis lifted. On run 17 shift setup is met
-by 410.9 ps at SS, 552.2 ps at TT and 621.0 ps at FF, and shift hold at
-every corner (+1.8 ps at FF). At FF the SE pins of the decrement queue's
-clock-gate clones see 0.331 ns of slew, over Liberty's 320 ps (open, with
-the slew row).
+flow's repair with its case analysis lifted. On run 22 shift setup is met
+by 412.4 ps at SS, 555.9 ps at TT and 625.5 ps at FF, and shift hold at
+every corner (+3.3 ps at FF), with no SE pin over Liberty's 320 ps slew.
 
 Register file model
 -------------------
@@ -235,9 +229,9 @@ estimates:
   that starts or ends at a register file (the counter loop, the depth and
   tag reads and the write ports)
 * the register files' clock lead over their flops, which covers their
-  50 ps input hold. The project's clock check found it 27.3 ps to 78.6 ps
-  at SS and 13.9 ps to 40.6 ps at FF on run 17, under the 30 ps and 15 ps
-  asked at four macros and one macro (open).
+  50 ps input hold. The project's clock check found it 33.5 ps to 77.2 ps
+  at SS and 16.4 ps to 40.0 ps at FF on run 22, within the 30 ps and
+  15 ps asked.
 * the power on the workload (104.3 mW of the 125.8 mW) and the IR drop
   computed from it
 
