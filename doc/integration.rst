@@ -20,7 +20,15 @@ margin for the kit update (28.9 ps against 60 ps), and that the figures
 come from run 15's build folder taken through the later stages, not from
 one build of a clean checkout.
 
-KIT_ECO_PARAGRAPH
+The kit-update ECO's build (run 23, ``runs/run23.rst``) is the same
+block with every MAJ, FA, HA and xp33 cell replaced, repaired with the
+kit update's wire capacitance (12% more on M1 to M3, 8% on M4 to M7) and
+routed again where its pins changed. Its sign-off run, on the updated
+extraction rules, also ends ``SIGNOFF PASS`` (29 checks): setup +12.3 ps
+at SS, hold +2.2 ps at FF, no pin over 320 ps (worst 0.265 ns), and the
+ports, pins, pin order, outline and macro placement of the frozen
+design kept. A chip on the updated kit takes the ECO's views; their
+ports, pins and supply straps are the frozen design's.
 
 Views
 -----
@@ -149,7 +157,10 @@ clock      SS         TT         FF
 
 These are run 22's, on the one extraction of the kit's rules. The spread of
 ``clk`` between its earliest and latest register is 77.2 ps at SS, 58.6 ps
-at TT and 47.6 ps at FF.
+at TT and 47.6 ps at FF. On the ECO's build (run 23, updated rules) the
+mean insertion delays are 352.2, 258.3 and 205.1 ps for ``clk`` and
+167.8, 121.7 and 95.4 ps for ``pclk`` at SS, TT and FF, and the spread of
+``clk`` is 77.8, 60.1 and 49.8 ps.
 
 Interface timing
 ----------------

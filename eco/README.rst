@@ -83,6 +83,8 @@ edit (``global_route -start_incremental``), ends it after legalization, and
 stops if any net of two pins or more lacks a guide before the detailed
 route or a wire after it (``flow/incremental.tcl``). Runs 18 and 19 removed
 every signal wire, the clock tree's too; the ECO now removes only the wires
-of the nets whose pins changed or moved. One AO222x2 in place of a
+of the nets whose pins changed or moved; on run 22 (run 23,
+``runs/run23.rst``) that was 3,707 nets, routed clean in six passes, and
+the result's sign-off run ends ``SIGNOFF PASS``. One AO222x2 in place of a
 MAJx2 cost about 15 ps a carry stage at SS (the counter loop fell from
 +30.6 to -86.0 ps on global routes), hence the NAND form.
