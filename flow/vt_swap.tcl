@@ -76,14 +76,25 @@ proc vt_slow_pins {target} {
   return $found
 }
 
+# The worst is taken over every input pin that has a slew, so that a count
+# of 0 comes with the real worst figure and not a placeholder
 proc vt_summary {label} {
-  set pins [vt_slow_pins $::limit_ps]
-  set worst 0.0
-  foreach row $pins {
-    set worst [expr {max($worst, [lindex $row 1])}]
+  set over 0
+  set worst ""
+  foreach row [vt_slow_pins 0.0] {
+    set slew [lindex $row 1]
+    if {$worst eq "" || $slew > $worst} {
+      set worst $slew
+    }
+    if {$slew > $::limit_ps} {
+      incr over
+    }
   }
-  set line [format "vt_swap %s: %d pins over %.0f ps (worst %.1f ps);" $label \
-    [llength $pins] $::limit_ps $worst]
+  if {$worst eq ""} {
+    error "vt_swap: no input pin has a slew"
+  }
+  set line [format "vt_swap %s: %d pins over %.0f ps (worst input slew %.1f ps);" $label \
+    $over $::limit_ps $worst]
   foreach corner $::corners {
     append line [format " %s setup %.1f ps, hold %.1f ps;" $corner \
       [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
