@@ -375,8 +375,12 @@ bench runs of the verification plan (``+test=NAME``).
        before its first edit (0167e1c, with ``flow/incremental.tcl``,
        R37); the clock tree keeps its route.
      - trial on run 17 to the placed database (``ECO_TRIAL`` = 1): 3,924
-       nets touched, 2,432 wires removed, every net with guides; no routed
-       run yet, so still listed in ``signoff/pending``
+       nets touched, 2,432 wires removed, every net with guides; run 23
+       (``runs/run23.rst``), the ECO on run 22: 3,707 nets routed again,
+       clean in six passes, clk spread 77.8 ps and register-file lead at
+       least 34.8 ps at SS after the Vt trims, and its sign-off run ends
+       ``SIGNOFF PASS`` (SS setup +12.3 ps, FF hold +2.2 ps, no slew pin
+       over 320 ps)
    * - R37
      - The frozen flow's routed ECO removed every signal wire to change
        48 nets, and the router then routed the whole die again (3 hours
@@ -418,7 +422,9 @@ bench runs of the verification plan (``+test=NAME``).
        drivers, 82 down to 23; setup and hold unchanged in both; run 22
        (``runs/run22.rst``): no pin over 310 ps after its routed ECO, so
        no swap, and its sign-off run passes slew at every corner (worst
-       0.259 ns)
+       0.259 ns); run 23, the kit-update ECO on run 22: no pin over
+       310 ps on its extraction with the new rules, and its sign-off run
+       passes slew at every corner (worst 0.265 ns)
    * - R39
      - The clock targets of the specification missed by a few ps at SS
        and FF after the route (run 17: clk spread 81.1 ps, four register
@@ -435,4 +441,6 @@ bench runs of the verification plan (``+test=NAME``).
        (lead at least 16.1 ps), SS setup and FF hold unchanged; run 22:
        6 buffers, the clock check passes at SS (spread 77.2 ps, lead
        33.5 ps at least), TT and FF (16.4 ps at least), and its sign-off
-       run ends ``SIGNOFF PASS``
+       run ends ``SIGNOFF PASS``; run 23 (the kit-update ECO on run 22):
+       5 buffers, spread 81.7 to 77.8 ps at SS, and the clock check passes
+       at SS, TT and FF (lead 17.0 ps at least at FF)
