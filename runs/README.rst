@@ -31,6 +31,7 @@ run    commit     LANES   stage reached       WNS ps    TNS ps     hold   overfl
 21     8184449    8       routed ECO, pass 3  +29.4 *   0          +3.3   0         10     72,469    --
 22     47c9612    8       sign-off run        +28.9     0          +3.3   0         0      72,469    11,058
 23     a748e50    8       kit-update ECO      +12.3     0          +2.2   0         0      73,858    11,212
+24     bb13dbe    8       detailed route      -15.3 *   -15.6 *    --     0         0      --        --
 =====  =========  ======  ==================  ========  =========  =====  ========  =====  ========  =======================
 
 ``*`` synthesis count, before placement. ``--`` not run at that stage.
@@ -77,7 +78,11 @@ files; its row gives its sign-off run, which ends ``SIGNOFF PASS``
 (``run22.rst``). Run 23 is the kit-update ECO on run 22's final files,
 routed with every untouched wire kept (clean in six passes), then its Vt
 trims and final files; its row gives its sign-off run on the ECO's
-extraction with the new rules, which ends ``SIGNOFF PASS`` (``run23.rst``).
+extraction with the new rules, which ends ``SIGNOFF PASS`` (``run23.rst``). Run 24 is
+``make signoff`` from a clean checkout of bb13dbe, release 1.0's tree
+(``run24.rst``), still under way: it repeats run 15 to the routed
+database, and its timing is the route repair's on global routes (``*``)
+with the router's 0 violations after its detailed route.
 
 Run 1 took the RTL while its back end was still being written (the tree of
 commit ac9cf4b is close to it), and run 5 an intermediate state between
@@ -140,6 +145,8 @@ Records:
   run that passes, the own checks and the views
 * ``run23-signoff.txt`` and ``run23-paths.rst``: run 23's sign-off summary
   and worst paths
+* ``run24.rst``: ``make signoff`` from a clean checkout of release 1.0's
+  tree, through its detailed route (under way)
 * ``othrys_hsr_routed.png``: run 22's routed wires, drawn by
   ``scripts/layout_image.py``
 * ``othrys_hsr_eco_routed.png``: run 23's routed wires, drawn the same way
