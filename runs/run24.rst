@@ -25,9 +25,12 @@ What ran
 Against run 15
 --------------
 
-Run 15 took the same flow and RTL (tree of 4a8f404, RTL of aa4deb4;
-every later flow change is in a stage after the detailed route) from an
-empty build folder, on the same thread counts. Run 24 repeats it:
+Run 15 took the tree of 4a8f404 (RTL of aa4deb4) from an empty build
+folder, on the same thread counts. The RTL and synthesis are the same
+here. Of the flow changes since, one reaches the stages up to the
+detailed route: ``flow/corners.tcl`` now marks the clock tree's cells
+do-not-touch for the repairs. Every other change is in a later stage.
+Run 24 repeats run 15 all the same:
 
 * The synthesized netlist (``1_synth.v``) and the databases of the power
   grid, detailed placement and tree (``3_pdn.odb``, ``4_5_detail_place.odb``,
