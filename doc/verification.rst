@@ -359,19 +359,48 @@ extra stall it causes at a level of one entry), the spare-slot term of the
 tile-start claim (``claim``, one cycle lost between tile-starts from idle)
 and one term of the release map's refill decision (``releases``).
 
-Three survivors of the general draw and one of the control draw remain:
+Three survivors of the general draw and one of the control draw remain.
+We ran each of them on the mutated design with all nine runs of both
+benches, and every run passes, as it does with no mutant. Note that the
+mutated design is built with 8 lanes, so the second bench also reads
+``LANES 8`` there and the 16-lane design is never mutated. A repeat of the
+whole mutant check on the current bench gave the same draw, 27 of 30 and
+19 of 20, with the same four survivors.
 
-* Three forms of the tag macros' read enable of slot 0 stuck at 1. The
-  macro only registers extra reads. The block pipeline uses the read data
-  only in the cycle after a read that it asked for itself, at the same
-  address, and the flush uses it only in the cycle after its own read,
-  while it owns that slot's port (the mutated term is not used then). No
-  output can change, and we found no test that shows them.
+* Three forms of the read enable of the slot-0 tag macros stuck at 1: the
+  whole term, its slot compare, and the ``ren_in`` pin of the second macro
+  alone. The macros then read in cycles where nothing asked for a read. The
+  block pipeline uses the read data only in the cycle after a read that it
+  asked for itself, at the same address, and the flush uses it only in the
+  cycle after its own read. No output changes. No document gives a rule
+  for when a tag macro may read, and the register file's Liberty view
+  charges every ``rclk`` edge (1.345 pJ) whether ``ren_in`` is high or not,
+  so the power figure does not change either. A read count at the macro
+  pins would need a probe inside ``dut``, which the bench does not use, and
+  a rule that we would have to make up. The bench therefore has no check
+  for them.
 * ``drain_word[1]`` stuck at 0 in the refill decision of the release map.
   A word of two pending tags {1, k} then loads the next group one tag early
-  and leaves tag k in the map for a later pass. Nothing is lost or repeated,
-  and in our patterns the burst takes the same number of cycles. Release
-  order is free, so no port check can see it.
+  and leaves tag k in the map for a later pass. Nothing is lost or
+  repeated, and only the cycle in which a release is sent can move. The
+  word of a full group never comes down to such a pair, so the one bound
+  that the documents give (one release a cycle for a dense map) still
+  holds. The ``releases`` case shows the change in one sparse pattern,
+  where the mutant is faster:
+
+  =======  ===================================  ==========  ======
+  pattern  pending map of each slot             no mutant   mutant
+  =======  ===================================  ==========  ======
+  full     all 1,024 tags                       2,048       2,048
+  0        tag 1 and one random tag per group   190         190
+  1        tags 0 and 1 of each group           190         190
+  2        each tag with probability 12%        290         288
+  3        one random tag per group             125         125
+  =======  ===================================  ==========  ======
+
+  The figures are cycles from ``rel_ready`` rising until the last release.
+  Release order is free and the interface sets no bound for a sparse map,
+  so no port check can catch this mutant without a rule of our own.
 
 When the interpolation base was split into a low add and the XOR and AND
 of the upper sum and carry, the draw took one bit of that XOR stuck at 0.
@@ -439,7 +468,11 @@ Limits
 ------
 
 * Only the 8-lane design is synthesized and laid out. The 16-lane design
-  is checked by the second bench in simulation only.
+  is checked by the second bench in simulation only, and the mutant check
+  mutates only the 8-lane design.
+* Four mutants survive the mutant check (see above). Three add tag macro
+  reads that no output uses, and one changes only when sparse releases
+  are sent.
 * ``rst_n`` clears ``SCRATCH``, so a write cut by a core reset reads 0
   whether it took effect or not. The bench checks that the write is never
   replayed and that an access ending 40 ns or more after the core reset
