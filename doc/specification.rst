@@ -228,10 +228,10 @@ changed (``flow/clock_vt.tcl``, in the ``vt_swap`` stage after the routed
 ECO): on the extraction at SS, each register file under 33 ps of lead
 takes SLVT on the buffers that clock it alone, leaf first, and the buffers
 above the latest ``clk`` registers take SLVT while the spread is over
-78 ps. An SLVT buffer has its LVT twin's outline and pins. On run 22 six
-BUFx12 were swapped (five macro leaves and one gated-clock buffer): the
-leads came to 33.5 ps to 77.2 ps at SS and 16.4 ps to 40.0 ps at FF, and
-the ``clk`` spread to 77.2 ps at SS.
+78 ps. An SLVT buffer has its LVT twin's outline and pins. On run 22
+(and run 24, which repeats it) six BUFx12 were swapped (five macro leaves
+and one gated-clock buffer): the leads came to 33.5 ps to 77.2 ps at SS
+and 16.4 ps to 40.0 ps at FF, and the ``clk`` spread to 77.2 ps at SS.
 
 The scan chains are stitched by place after global placement, before any
 clock arrival is known. Right after the tree each chain is put in order
@@ -247,6 +247,15 @@ gets an HB4 delay cell at its pin. Most hold
 endpoints are the scan chains' SI pins, whose neighbour drives them through
 a short wire. HB delay cells are allowed for hold only, since one of them
 replaces two or three buffers on such a link.
+
+The hold-cell budget follows from these links. On run 24 the two hold
+repairs left 5,537 HB4 cells, 7.6% of the 72,469 cells. Of them 4,657
+lead only to SI pins, so about 38% of the 12,183 scan links need one, and
+about 880 lead within three cells to functional D pins or register-file
+inputs. We therefore budget about 5,500 hold cells. A run that needs
+markedly more (run 12 had 6,050 before the chains were reordered after
+the tree) points to a change in the tree or the chain order, and is read
+before it is routed.
 
 A register placed far from the rest of its leaf net loads the leaf with a
 long wire, and every sink of that net gets a slow edge. On run 11 the two
@@ -269,7 +278,8 @@ sites). The die adds 1.08 um all round, 205.20 um by 129.06 um or
 26,483 um2, and the die-area goal of 26,500 um2 holds it. The outline is
 now pinned in the floorplan script rather than derived from the
 synthesized area, so that a later RTL change cannot move it. Run 13's
-synthesis starts at 52.8% in it.
+synthesis starts at 52.8% in it. Run 24, the signed-off build (RTL of
+aa4deb4), starts at 52.6% and is at 53.7% after detailed placement.
 
 The macros (8.36 um by 28 um each) stand in two rows of back-to-back pairs,
 one along the north edge and one along the south. Each is placed R0 or MY so
@@ -345,7 +355,8 @@ estimated margins were 97.2 ps and 208.6 ps. They were taken out again
 (the RTL is run 15's, aa4deb4's), because a new layout needs a frozen build
 of about six hours and two full-reroute ECOs before release, while run 15
 is routed. The kit-update ECO on run 15 shows what the short margin costs.
-On run 22, the signed-off frozen design, the interpolation keeps 28.9 ps
+On run 22, and on run 24, the clean-checkout build that repeats it and is
+signed off, the interpolation keeps 28.9 ps
 and the counter loop 125.5 ps. Every logic cell of the worst
 interpolation path is SLVT already, so no Vt swap can give the rest of
 the margin; it stays a listed miss. What the short margin costs shows in
@@ -378,8 +389,8 @@ Vt trims               --         0 ps       10 ps under the limit
 The routed ECO works on extracted parasitics, so its margins cover only
 the change that its own rerouting makes. Run 17's routed ECO repaired
 without a slew margin and left 32 pins over the limit at SS; with 20%,
-and with every net whose extracted load slew is over 256 ps split, run 22
-left none. The Vt trims after it (``flow/vt_swap.tcl``) swap the driver
+and with every net whose extracted load slew is over 256 ps split, runs 22
+and 24 left none. The Vt trims after it (``flow/vt_swap.tcl``) swap the driver
 of any pin over 310 ps to SLVT, and undo a swap that leaves a hold miss on
 its output; on run 22 no pin was over.
 
