@@ -5,9 +5,10 @@ Run 24 is the first ``make signoff`` from a clean checkout: a clone of
 commit bb13dbe, whose flow, RTL, ECO scripts, benches and sign-off
 configurations are those of the commit tagged ``v1.0`` (the tag's commit
 changes the README only), with ``build/`` linked to an empty folder. It
-is the run that ``routed_run`` in ``signoff/pending`` asks for. It is not
-finished: this record gives the stages that it has ended, and is extended
-as it goes on.
+is the run that ``routed_run`` in ``signoff/pending`` asked for. The
+frozen design's part has ended, and what is left stands there as
+``eco_routed_run``. This record gives the stages that it has ended, and
+is extended as it goes on.
 
 What ran
 --------
