@@ -12,8 +12,9 @@ design now carries, and the test or run that covers it. Test names are the
 bench runs of the verification plan (``+test=NAME``).
 
 Run 24, ``make signoff`` from a clean checkout of release 1.0's tree, gave
-the frozen design with run 22's DEF, netlist and sign-off figures, so the
-rows that name run 22 as their cover hold for run 24 as well.
+the frozen design with run 22's DEF, netlist and sign-off figures, and the
+kit-update ECO with run 23's, so the rows that name run 22 or run 23 as
+their cover hold for run 24 as well.
 
 .. list-table::
    :header-rows: 1

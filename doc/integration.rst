@@ -8,27 +8,27 @@ slave for control. The block is 205.20 um by 129.06 um, holds the 18
 runs ``clk`` at 0.952 ns at SS. Ports, records and registers are in the
 interface document (Othrys-HSR interface).
 
-The measured figures here are from run 22, the frozen design's signed-off
-routed database (``runs/run22.rst``): run 15's build (RTL of commit
-aa4deb4) through the routed ECO that keeps the wires it does not touch,
-the Vt trims and the final files. Its sign-off run ends ``SIGNOFF PASS``
-(28 checks), with setup met at every corner in both modes (+28.9 ps at
-SS), hold met (+3.3 ps at FF) and no pin over Liberty's 320 ps slew
-(worst 0.259 ns). The project's clock check passes at SS, TT and FF.
-What stays open is listed in ``signoff/pending``: the interpolation's
-margin for the kit update (28.9 ps against 60 ps), and that the figures
-come from run 15's build folder taken through the later stages, not from
-one build of a clean checkout.
+The measured figures here are from run 24 (``runs/run24.rst``), one
+``make signoff`` on a clean checkout of release 1.0's tree, which built
+both databases from the RTL of commit aa4deb4. The frozen design's final
+files are byte for byte those of run 22 (``runs/run22.rst``). Its sign-off
+run ends ``SIGNOFF PASS`` (27 checks; ``lock`` does not apply in the
+clone), with setup met at every corner in both modes (+28.9 ps at SS),
+hold met (+3.3 ps at FF) and no pin over Liberty's 320 ps slew (worst
+0.259 ns). The project's clock check passes at SS, TT and FF. What stays
+open is listed in ``signoff/pending``: the interpolation's margin for the
+kit update (28.9 ps against 60 ps).
 
-The kit-update ECO's build (run 23, ``runs/run23.rst``) is the same
-block with every MAJ, FA, HA and xp33 cell replaced, repaired with the
-kit update's wire capacitance (12% more on M1 to M3, 8% on M4 to M7) and
-routed again where its pins changed. Its sign-off run, on the updated
-extraction rules, also ends ``SIGNOFF PASS`` (29 checks): setup +12.3 ps
-at SS, hold +2.2 ps at FF, no pin over 320 ps (worst 0.265 ns), and the
-ports, pins, pin order, outline and macro placement of the frozen
-design kept. A chip on the updated kit takes the ECO's views; their
-ports, pins and supply straps are the frozen design's.
+The kit-update ECO's build (run 24's second part, byte for byte run 23's,
+``runs/run23.rst``) is the same block with every MAJ, FA, HA and xp33
+cell replaced, repaired with the kit update's wire capacitance (12% more
+on M1 to M3, 8% on M4 to M7) and routed again where its pins changed.
+Its sign-off run, on the updated extraction rules, also ends ``SIGNOFF
+PASS`` (29 checks): setup +12.3 ps at SS, hold +2.2 ps at FF, no pin over
+320 ps (worst 0.265 ns), and the ports, pins, pin order, outline and
+macro placement of the frozen design kept. A chip on the updated kit
+takes the ECO's views; their ports, pins and supply straps are the
+frozen design's.
 
 Views
 -----

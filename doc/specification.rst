@@ -360,7 +360,8 @@ signed off, the interpolation keeps 28.9 ps
 and the counter loop 125.5 ps. Every logic cell of the worst
 interpolation path is SLVT already, so no Vt swap can give the rest of
 the margin; it stays a listed miss. What the short margin costs shows in
-run 23, the kit-update ECO on run 22: with the new wire capacitance and
+run 23, the kit-update ECO on run 22, and in run 24's ECO, which repeats
+it byte for byte: with the new wire capacitance and
 the majority gates replaced, the interpolation keeps 12.3 ps (the block's
 worst path, setup met) and the counter loop 96.9 ps.
 

@@ -32,6 +32,7 @@ run    commit     LANES   stage reached       WNS ps    TNS ps     hold   overfl
 22     47c9612    8       sign-off run        +28.9     0          +3.3   0         0      72,469    11,058
 23     a748e50    8       kit-update ECO      +12.3     0          +2.2   0         0      73,858    11,212
 24     bb13dbe    8       sign-off run        +28.9     0          +3.3   0         0      72,469    11,058
+24     bb13dbe    8       ECO sign-off run    +12.3     0          +2.2   0         0      73,858    11,212
 =====  =========  ======  ==================  ========  =========  =====  ========  =====  ========  =======================
 
 ``*`` synthesis count, before placement. ``--`` not run at that stage.
@@ -82,8 +83,10 @@ extraction with the new rules, which ends ``SIGNOFF PASS`` (``run23.rst``). Run 
 ``make signoff`` from a clean checkout of bb13dbe, release 1.0's tree
 (``run24.rst``). It repeats run 15 to the detailed route and run 22
 from there, and its row gives the frozen design's sign-off run inside it,
-which ends ``SIGNOFF PASS`` with run 22's figures. Its kit-update ECO is
-still under way.
+which ends ``SIGNOFF PASS`` with run 22's figures. Its second row gives
+the kit-update ECO's sign-off run inside the same command, which ends
+``SIGNOFF PASS`` with run 23's figures; the ECO's final DEF and netlists
+are byte for byte run 23's.
 
 Run 1 took the RTL while its back end was still being written (the tree of
 commit ac9cf4b is close to it), and run 5 an intermediate state between
@@ -148,13 +151,16 @@ Records:
 * ``run23-signoff.txt`` and ``run23-paths.rst``: run 23's sign-off summary
   and worst paths
 * ``run24.rst``: ``make signoff`` from a clean checkout of release 1.0's
-  tree, through the frozen design's sign-off run and own checks (its
-  kit-update ECO under way)
+  tree, through both builds, their sign-off runs, own checks and views
 * ``run24-signoff.txt`` and ``run24-paths.rst``: run 24's sign-off
   summary and worst paths of the frozen design
+* ``run24-eco-signoff.txt`` and ``run24-eco-paths.rst``: run 24's sign-off
+  summary and worst paths of the kit-update ECO
 * ``othrys_hsr_routed.png``: run 22's routed wires, drawn by
   ``scripts/layout_image.py``; drawn from run 24's DEF, which is byte for
   byte run 22's, it is the same picture
-* ``othrys_hsr_eco_routed.png``: run 23's routed wires, drawn the same way
+* ``othrys_hsr_eco_routed.png``: run 23's routed wires, drawn the same way;
+  drawn from run 24's ECO DEF, which is byte for byte run 23's, it is the
+  same picture
 * ``othrys_hsr_floorplan.png``: run 15's cells by unit at its second
   global-route repair, written by ``scripts/placement_map.py``
