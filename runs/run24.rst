@@ -306,8 +306,14 @@ there (``frozen_kit.spef``, the slack before, then ``eco/eco_route.tcl``
 from 07:11), while the ``make group-slack`` above ran in the same clone.
 Both were stopped at 07:28, before any of the ECO's final files was
 written again (they keep their 06:15 times). ``scripts/signoff.sh`` ended
-``failed steps: group_slack views``. Why the stamp changed is not yet
-found; the ECO's final files have not changed since the sign-off run.
+``failed steps: group_slack views``. The likely cause, read from
+``eco/eco.mk`` and not yet tried: ``FROZEN_BUILD`` defaults to
+``BUILD``, so the group-slack make, with ``BUILD`` set to the ECO's
+folder, hashed the ECO's ``6_final.odb`` as the frozen one and rewrote
+the stamp of the frozen extraction; the views make then found the stamp
+newer than ``frozen_kit.spef``. The extraction in ``views.log`` ran with
+the right ``FROZEN_BUILD``. The ECO's final files have not changed since
+the sign-off run.
 
 Not done
 --------
