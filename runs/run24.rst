@@ -315,6 +315,14 @@ newer than ``frozen_kit.spef``. The extraction in ``views.log`` ran with
 the right ``FROZEN_BUILD``. The ECO's final files have not changed since
 the sign-off run.
 
+The ECO's views were then written directly, as in run 23: ``flow/views.tcl``
+with the environment of ``eco/eco.mk``'s ``ECO_ENV``, one session a corner
+(Liberty at SS, TT and FF) and a mode (SDC of func and shift), two threads
+each, at 07:26, with ``6_final.spef`` copied under each corner's name. All
+five ended with status 0, and the Liberty and SDC files are line for line
+run 23's. ``make views`` for the ECO has therefore not been shown end to
+end from a clean checkout.
+
 Not done
 --------
 
