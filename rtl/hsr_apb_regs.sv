@@ -3,8 +3,10 @@
 // request is high and are sampled by the core once it sees the request; the
 // core's read data is held the same way until the acknowledge falls. The
 // core's reset state crosses to pclk and ends a pending access with an error.
-// After its own reset the core acts on a request only once it has seen the
-// request low, so a request from before the reset is never performed.
+// Each side's synchronizers read 0 for two edges after that side's reset, so
+// neither side acts on them before then. After its own reset the core acts on
+// a request only once it has seen the request low, so a request from before
+// the reset is never performed.
 module hsr_apb_regs #(
   parameter int LANES = 16
 ) (
@@ -52,6 +54,7 @@ module hsr_apb_regs #(
   logic        request;
   logic        acknowledge_seen;
   logic        core_reset_seen;
+  logic [1:0]  pclk_settled;
   logic        response_clk;
   logic        response_load;
   logic [31:0] response_data;
@@ -93,6 +96,17 @@ module hsr_apb_regs #(
     end
   end
 
+  // The acknowledge and core reset synchronizers read 0 for two edges after
+  // prst, whatever the core shows, so a core access waits in CORE_START until
+  // both hold samples taken out of reset.
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      pclk_settled <= 2'b00;
+    end else begin
+      pclk_settled <= {pclk_settled[0], 1'b1};
+    end
+  end
+
   // Access sequence
   always_ff @(posedge pclk) begin
     if (prst) begin
@@ -109,11 +123,13 @@ module hsr_apb_regs #(
           state <= RESPOND;
         end
         CORE_START: begin
-          if (core_reset_seen) begin
-            state <= RESPOND;
-          end else if (!acknowledge_seen) begin
-            request <= 1'b1;
-            state <= CORE_WAIT;
+          if (pclk_settled[1]) begin
+            if (core_reset_seen) begin
+              state <= RESPOND;
+            end else if (!acknowledge_seen) begin
+              request <= 1'b1;
+              state <= CORE_WAIT;
+            end
           end
         end
         CORE_WAIT: begin
@@ -143,7 +159,7 @@ module hsr_apb_regs #(
         response_error = !(held_word == hsr_pkg::REG_ID[11:2]) && !(held_word == hsr_pkg::REG_CONFIG[11:2]);
       end
       CORE_START: begin
-        response_load = core_reset_seen;
+        response_load = pclk_settled[1] && core_reset_seen;
         response_error = 1'b1;
       end
       CORE_WAIT: begin
