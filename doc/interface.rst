@@ -118,7 +118,7 @@ interpolated value is exact:
    z = clamp((s + 16) >>> 5, 0, 16777215)
 
 ``>>>`` is an arithmetic shift, so rounding is half up. For example a = 16,
-b = 0 and c = 160 give z = 10 at x = 0 (s = 336) and z = 11 at x = 1
+b = 0 and c = 160 give z = 11 at x = 0 (s = 336) and z = 12 at x = 1
 (s = 368).
 
 Depth and stencil test
@@ -187,9 +187,10 @@ code   dropped record
 4      a header whose tag is not above the last accepted tag of the tile
 =====  =====================================================================
 
-Code 2 wins over codes 3 and 4. A dropped record changes nothing but the
-error registers. In particular a dropped header leaves the previous primitive
-open, and later blocks still belong to it. After ``rst_n`` no tile is open, so
+Code 2 wins over codes 3 and 4. The first header of a tile may have any
+tag. A dropped record changes nothing but the error registers. In particular
+a dropped header leaves the previous primitive open, and later blocks still
+belong to it. After ``rst_n`` no tile is open, so
 every record but a tile-start is dropped until the first tile-start.
 
 Shading records
@@ -223,6 +224,8 @@ bits        name      meaning
 15:10       tile      tile number, bits 5:0
 ==========  ========  =============================
 
+Two tiles in a row must differ in tile bits 5:0.
+
 A primitive is released exactly once when it is closed and owns no pixel of
 its tile, either because its pixels were all overwritten by later primitives
 or because it never had one (all failed, no coverage, or ``tagwrite`` clear).
@@ -250,7 +253,8 @@ keep up, and a tag slot is free at each tile-start. With ``LANES`` = 8,
 
 * the core is in reset, and in the first cycle after it;
 * a tile-start has been accepted while both tag slots are busy, until one
-  is freed (the tile-start waits in the input register meanwhile);
+  is freed (the tile-start waits in the input register meanwhile). It
+  closes the open tile and opens its own when it leaves the input register;
 * the decrement queue could not take every record that may still reach it.
 
 A block's depth, stencil and tag writes are complete no more than 7 cycles
@@ -259,7 +263,8 @@ whatever the outputs do. Only a tile-start can wait, and only for a tag slot.
 
 A tag slot is busy from the tile-start that claims it until the flush has
 sent the tile's last shading record, every counter update of the tile has
-been made and every release of the tile has been sent.
+been made and every release of the tile has been sent. A tile-start takes
+slot 0 when it is free, else slot 1.
 
 Registers
 ---------
@@ -286,13 +291,17 @@ offset   name                access  side   content
 ``ERROR_INFO`` holds the drop code (table above) in bits 2:0, the record type
 in bits 5:4 and a valid flag in bit 31. It is captured only while the valid
 flag is clear. ``STATUS`` idle (bit 3) means that no record is in the
-pipeline, no tile is being flushed and no release is pending.
+pipeline, no tile is being flushed and no release is pending. Bits that
+are not named here read 0.
 
 An access to any other offset ends with ``apb_pslverr`` and reads 0. A write
 to a read-only register is ignored and ends without error. A core register
 reads the value it has at some cycle between the start and the end of the
-access. When the APB and the core count the same event in the cycle of a
-write, the write wins.
+access. A count includes its event at most 6 ``clk`` cycles after it, a
+tile's from the cycle in which the closing tile-start leaves the input
+register. The lag is 3 cycles for a block or a drop, 2 after the transfer
+for a release, and 6 for a tile (5 with ``LANES`` = 16). When the APB and
+the core count the same event in the cycle of a write, the write wins.
 
 Resets
 ------
@@ -308,7 +317,10 @@ including one accepted in the last cycle before the reset took effect. While
 the core is in reset ``rast_ready``, ``shd_valid`` and ``rel_valid`` are low.
 After reset no tile is open. An APB access to a core register that meets a
 core reset ends with ``apb_pslverr`` set, and a write then has no effect, or
-has taken effect before the reset.
+has taken effect before the reset. An access to a core register meets a core
+reset when the core is in reset at a ``pclk`` edge from the one that begins
+its setup phase to the third before it ends, leaving out edges at which the
+APB side is still in reset.
 
 ``presetn`` clears the APB side, with ``apb_pready`` and ``apb_pslverr`` low
 from the third ``pclk`` edge after the pin falls until the next access. The
@@ -322,6 +334,8 @@ reset        minimum low time
 ``rst_n``    40 ns (4 ``pclk`` periods)
 ``presetn``  40 ns (4 ``pclk`` periods)
 ===========  ==========================
+
+A reset pin has no minimum high time.
 
 These lengths let the other domain's two-flop synchronizer see the reset in
 every case, with one period to spare. Both resets may be asserted together or
