@@ -27,7 +27,8 @@ source            sends a queue of records, each with an optional number of idle
 shading sink      random ``shd_ready`` at a set percentage, or held low
 release sink      random ``rel_ready`` at a set percentage, or held low
 APB master        one access at a time, abandoned when ``presetn`` falls
-reset drivers     pins move 0.3 ``clk`` periods after an edge, low for 40 ns
+reset drivers     pins move 0.3 ``clk`` periods after an edge, low for 40 ns,
+                  or longer for the later of two pins released apart
 scoreboard        compares every shading and release record with the model
 probe builder     a second model instance that follows the directed records as
                   they are queued, so a probe can be built from the state they
@@ -265,9 +266,21 @@ Test plan
        the core reset by 40 ns, allowed ``SCRATCH`` values
      - R7
    * - ``resets``
-     - both resets at their minimum length from random states, an access in
-       flight
-     - everything works again and registers restart from zero
+     - both resets at their minimum length from random states, with traffic
+       and an access in flight, three times with ``presetn`` falling 0 to
+       30 ns after ``rst_n``. Then both pins fall together and the later
+       release is moved from ``presetn`` 40 ns after ``rst_n`` to ``rst_n``
+       100 ns after ``presetn``, every three ``clk`` periods, and every 1 ns
+       from 15 to 35 ns with ``rst_n`` last. Each time a core register write
+       is set up on the first ``pclk`` edge out of the APB reset
+       (``SCRATCH``, or a clear of ``ERROR_COUNT`` or ``ERROR_INFO`` when
+       ``rst_n`` rises first) and followed by reads, and a record waits for
+       the first cycle in which ``rast_ready`` may be high.
+     - a write that ends with ``apb_pslverr`` has no effect and one that ends
+       without it is done, a read without error gives the register's value,
+       ``apb_pslverr`` exactly for the accesses that meet the core reset, the
+       record taken in that cycle, then all records and registers against
+       the model
      - R7
 
 Runs
@@ -315,27 +328,30 @@ line starting with ``ERROR`` with the simulated time and bench cycle.
 Results
 -------
 
-These results come from Verilator 5.046 on the RTL with its default of 8
-lanes, with ``+period_ns=0.952``. All nine runs pass and take about 7.4 s
-together.
+These results come from the sign-off bench run (``--only bench,coverage``,
+four runs at a time beside a layout run) of Verilator 5.046 on the RTL of
+commit a0de80c with its default of 8 lanes, with ``+period_ns=0.952``. All
+nine runs pass. The times are Verilator's wall time for each run, 22.8 s in
+all.
 
 ========================  ======  =======  ===========================================
 run                       time    result   figures
 ========================  ======  =======  ===========================================
-``workload``              0.3 s   pass     ``block_rate_pct`` 98 over 5,437 cycles, the
+``workload``              0.8 s   pass     ``block_rate_pct`` 98 over 5,437 cycles, the
                                            best the scene allows with 8 lanes
-``small``                 0.1 s   pass     ``small_block_rate_pct`` 86,
+``small``                 0.4 s   pass     ``small_block_rate_pct`` 86,
                                            ``sparse_block_rate_pct`` 74
-``directed``              2.0 s   pass     ``burst_block_rate_pct`` 99,
+``directed``              4.7 s   pass     ``burst_block_rate_pct`` 99,
                                            ``release_burst_cycles`` 2,048
-``random``, seeds 1 to 4  2.5 s   pass
-``resets``, seeds 1, 2    2.5 s   pass
+``random``, seeds 1 to 4  6.3 s   pass
+``resets``, seeds 1, 2    10.3 s  pass
 ========================  ======  =======  ===========================================
 
 The ``directed`` run now covers 51,851 cycles (49 us simulated), well inside
-its 120 us watchdog. The ``rate`` case takes its 523 records in exactly the
-1,035 cycles the rule allows. The sparse release patterns are printed but
-not bounded. Their figures are in the limits below.
+its 120 us watchdog. The ``resets`` run covers about 87,000 cycles (83 us
+simulated) inside a watchdog of the same length. The ``rate`` case takes its
+523 records in exactly the 1,035 cycles the rule allows. The sparse release
+patterns are printed but not bounded. Their figures are in the limits below.
 
 Mutant check
 ~~~~~~~~~~~~
@@ -365,7 +381,9 @@ benches, and every run passes, as it does with no mutant. Note that the
 mutated design is built with 8 lanes, so the second bench also reads
 ``LANES 8`` there and the 16-lane design is never mutated. A repeat of the
 whole mutant check on the current bench gave the same draw, 27 of 30 and
-19 of 20, with the same four survivors.
+19 of 20, with the same four survivors, and so did the check on the RTL of
+commit a0de80c with the bench of its both-resets sweep. No mutant of that
+draw falls in ``pclk_settled``, whose checks are the scratch faults below.
 
 * Three forms of the read enable of the slot-0 tag macros stuck at 1: the
   whole term, its slot compare, and the ``ren_in`` pin of the second macro
@@ -415,6 +433,19 @@ of the RTL: a stall threshold one level late and early (the ``rate`` case
 fails with 1,232 cycles for 1,035), a spare slot stuck at 0 and at 1
 (``claim``), a release drain slowed to every other cycle (the release burst
 fails with 4,094 cycles), and a set term of tag 746 in slot 1 (``releases``).
+
+The checks of the both-resets sweep were seen to fail on scratch copies in
+the same way. Without ``pclk_settled``, with it cleared to 01 or with
+``CORE_START`` waiting on its low bit, 9 or 10 of the 21 steps with
+``rst_n`` 15 to 35 ns last end a ``SCRATCH`` write with ``apb_pslverr``
+although the write took effect, and one or two steps of the wider sweep do
+the same. The other faults were ``rast_ready`` held low for one more cycle
+after reset, the core's reset state seen three ``pclk`` edges late, every
+``ERROR_COUNT`` write answered with ``apb_pslverr``, and no error for an
+access that finds the core in reset in ``CORE_START``. The ``pclk_settled``
+term of the response load in ``CORE_START`` is redundant, because the core
+reset synchronizer still reads 0 at that edge, so removing it changes
+nothing.
 
 Gate-level and layout checks
 ----------------------------
@@ -478,6 +509,14 @@ Limits
   replayed and that an access ending 40 ns or more after the core reset
   took effect ends with ``apb_pslverr``. It cannot tell a lost write from
   one done before the reset.
+* Whether an access met the core reset is decided from the pins. The bench
+  takes the core to be in reset from the third ``clk`` edge after ``rst_n``
+  falls to the second after it rises, and a ``pclk`` edge within one ``clk``
+  period of either end may count either way. The setup phase is taken to
+  begin at the rising edge before ``apb_psel`` rises, because the bench
+  drives the bus on the falling edge. Only the both-resets sweep applies
+  this rule, in both directions. The sweeps of one reset alone use the
+  40 ns bound above.
 * Core registers are compared only while the design is idle. During
   traffic only ``SCRATCH`` and an upper bound on ``BLOCK_COUNT`` are read.
   The rule that a write wins over a count in the same cycle, counter

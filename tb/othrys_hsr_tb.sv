@@ -1489,10 +1489,218 @@ module othrys_hsr_tb;
     expect_register(REG_SCRATCH, scratch_expected, "SCRATCH after reset");
   endtask
 
-  task automatic test_resets();
-    bit slverr;
+  // Both resets from a random start, swept over the first core register access
+
+  typedef struct {
+    logic [11:0] address;
+    realtime     first_edge_ns;
+    realtime     last_edge_ns;
+    bit          slverr;
+  } step_access_t;
+
+  step_access_t step_accesses[$];
+  realtime      apb_reset_last_ns;
+  int           first_write_errors;
+  int           met_accesses;
+
+  // The window of edges runs from the rising edge before psel is driven to
+  // the third before the edge that ends the access.
+  task automatic step_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                             output logic [31:0] rdata, output bit slverr);
     bit cut;
-    int rounds;
+    step_access_t entry;
+    apb_access(write, address, wdata, rdata, slverr, cut);
+    if (cut) fail($sformatf("access to %h cut with presetn high", address));
+    entry.address       = address;
+    entry.first_edge_ns = apb_start_ns - 5.0;
+    entry.last_edge_ns  = apb_end_ns - 35.0;
+    entry.slverr        = slverr;
+    step_accesses.push_back(entry);
+  endtask
+
+  // An access meets the core reset when the core is in reset at a pclk edge
+  // of its window out of the APB reset. The core's own reset is taken from
+  // the third clk edge after the pin falls to the second after it rises, and
+  // a pclk edge within one clk period of either end may count either way.
+  task automatic check_met_reset(input string where);
+    foreach (step_accesses[position]) begin
+      step_access_t entry = step_accesses[position];
+      bit      surely_met = 1'b0;
+      bit      maybe_met  = 1'b0;
+      realtime met_edge   = 0.0;
+      for (realtime at = entry.first_edge_ns; at <= entry.last_edge_ns + 1.0; at += 10.0) begin
+        if (at <= apb_reset_last_ns + 1.0) continue;
+        if (at > core_reset_effect_ns && at < core_reset_end_ns - period_ns) begin
+          surely_met = 1'b1;
+          met_edge   = at;
+        end
+        if (at > core_reset_effect_ns - period_ns && at < core_reset_end_ns) maybe_met = 1'b1;
+      end
+      if (maybe_met) met_accesses++;
+      if (entry.slverr && !maybe_met)
+        fail($sformatf("%s: access to %h ended with pslverr, core out of reset at every edge from %0t to %0t (core reset %0t to %0t)",
+                       where, entry.address, entry.first_edge_ns, entry.last_edge_ns, core_reset_effect_ns, core_reset_end_ns));
+      if (!entry.slverr && surely_met)
+        fail($sformatf("%s: access to %h ended without pslverr, core in reset at the edge at %0t",
+                       where, entry.address, met_edge));
+    end
+  endtask
+
+  // An access that meets the core reset may end with pslverr, so try again.
+  task automatic read_until_ok(input logic [11:0] address, input logic [31:0] expected, input string name,
+                               output logic [31:0] data);
+    bit slverr = 1'b1;
+    data = expected;
+    for (int tries = 0; tries < 10 && slverr; tries++) begin
+      step_access(1'b0, address, '0, data, slverr);
+      if (!slverr && data !== expected) fail($sformatf("%s reads %h, expected %h", name, data, expected));
+    end
+    if (slverr) begin
+      fail($sformatf("%s: ten reads in a row ended with pslverr", name));
+      data = expected;
+    end
+  endtask
+
+  // SCRATCH write, then reads until one ends without error. A write that ends
+  // with pslverr must have had no effect.
+  task automatic scratch_after_resets(input logic [31:0] value, input bit read_first, input string where);
+    logic [31:0] data;
+    bit slverr;
+    if (read_first) read_until_ok(REG_SCRATCH, 32'h0, {where, ": SCRATCH before the write"}, data);
+    step_access(1'b1, REG_SCRATCH, value, data, slverr);
+    if (!read_first && slverr) first_write_errors++;
+    scratch_expected = slverr ? 32'h0 : value;
+    read_until_ok(REG_SCRATCH, scratch_expected,
+                  $sformatf("%s: SCRATCH after a write of %h that ended with pslverr %0d", where, value, slverr), data);
+    // follow the design after a mismatch, so that one fault gives one error
+    scratch_expected = data;
+  endtask
+
+  // ERROR_COUNT or ERROR_INFO clear while the model counts one or more drops
+  task automatic clear_after_resets(input bit info, input string where);
+    logic [11:0] address = info ? REG_ERROR_INFO : REG_ERROR_COUNT;
+    logic [31:0] data;
+    bit slverr;
+    if (model.error_count == 0) fail($sformatf("%s: no drop counted before the clear", where));
+    step_access(1'b1, address, 32'h1, data, slverr);
+    if (slverr) first_write_errors++;
+    if (!slverr && info) model.error_info = '0;
+    if (!slverr && !info) model.error_count = 0;
+    read_until_ok(address, info ? model.error_info : model.error_count,
+                  $sformatf("%s: %s after a clear that ended with pslverr %0d", where, info ? "ERROR_INFO" : "ERROR_COUNT", slverr), data);
+  endtask
+
+  // Both pins fall together with traffic and an access in flight. The one
+  // released first is low for 40 ns, the other rises lag ns later (rst_n
+  // last for a positive lag). The first access is set up on the third pclk
+  // edge after presetn rises, the first edge out of the APB reset.
+  task automatic both_resets_step(int step, realtime lag, realtime phase, bit read_first, bit full_check);
+    bit          core_last    = lag >= 0.0;
+    realtime     spacing      = core_last ? 0.0 : 10.0 * $ceil((1.0 - lag) / 10.0);
+    realtime     presetn_low  = 40.0 + spacing;
+    realtime     core_low     = core_last ? 40.0 + lag : presetn_low + lag;
+    realtime     start_delay  = source.rng.range(0, 60) * 1.0;
+    int          traffic_wait = source.rng.range(0, 80);
+    int          flight       = source.rng.range(0, 3);
+    logic [31:0] stale        = source.rng.next();
+    logic [31:0] value        = source.rng.next();
+    bit          clear_info   = source.rng.chance(50);
+    bit          pins_down    = 1'b0;
+    string       where        = $sformatf("both resets step %0d", step);
+
+    gap_percent = source.rng.range(0, 30);
+    shd_percent = source.rng.range(30, 100);
+    rel_percent = source.rng.range(30, 100);
+    source.random_tile(1400 + step);
+    wait_cycles(traffic_wait);
+    step_accesses.delete();
+
+    fork
+      // access in flight, then the accesses after the APB reset
+      begin
+        logic [31:0] rdata;
+        bit slverr;
+        bit cut;
+        case (flight)
+          0: apb_access(1'b1, REG_SCRATCH, stale, rdata, slverr, cut);
+          1: apb_access(1'b0, REG_SCRATCH, '0, rdata, slverr, cut);
+          2: apb_access(1'b1, REG_ERROR_COUNT, 32'h1, rdata, slverr, cut);
+          default: apb_access(1'b0, REG_BLOCK_COUNT, '0, rdata, slverr, cut);
+        endcase
+        if (!cut && slverr) fail($sformatf("%s: access before the resets ended with pslverr", where));
+        if (!cut && flight == 1 && rdata !== scratch_expected)
+          fail($sformatf("%s: SCRATCH reads %h before the resets, expected %h", where, rdata, scratch_expected));
+
+        wait (pins_down);
+        wait (presetn);
+        repeat (2) @(posedge pclk);
+        apb_reset_last_ns = $realtime;
+        if (core_last) begin
+          scratch_after_resets(value, read_first, where);
+        end else begin
+          clear_after_resets(clear_info, where);
+          scratch_after_resets(value, read_first, where);
+        end
+      end
+
+      // reset pins, moved 0.3 clk periods after a clk edge
+      begin
+        #(start_delay);
+        @(posedge pclk);
+        #(phase);
+        @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n     = 1'b0;
+        presetn   = 1'b0;
+        pins_down = 1'b1;
+        fork
+          begin
+            #(presetn_low);
+            presetn = 1'b1;
+          end
+          begin
+            #(core_low);
+            @(posedge clk);
+            #(period_ns * 0.3);
+            rst_n = 1'b1;
+          end
+        join
+      end
+
+      // Records queued during the core reset. The first one is offered when
+      // rast_ready may first rise and must be taken then.
+      begin
+        wait (model_reset);
+        source.queue.delete();
+        if (!core_last) source.push('1);
+        source.probe_scene(1600 + step);
+        wait (rst_n && reset_seen && high_edges == 3);
+        repeat (2) @(negedge clk);
+        #(period_ns * 0.2);
+        if (rast_valid !== 1'b1 || rast_ready !== 1'b1)
+          fail($sformatf("%s: rast_valid %b rast_ready %b in the first cycle that rast_ready may be high",
+                         where, rast_valid, rast_ready));
+      end
+    join
+
+    wait_core_ready();
+    check_met_reset(where);
+
+    repeat (4) @(negedge pclk);
+    gap_percent = 0;
+    shd_percent = 100;
+    rel_percent = 100;
+    drain(where);
+    if (full_check) check_registers(where);
+    else expect_register(REG_SCRATCH, scratch_expected, {where, ": SCRATCH"});
+  endtask
+
+  task automatic test_resets();
+    bit      slverr;
+    bit      cut;
+    int      rounds;
+    int      steps;
+    realtime lag_ns;
 
     apb_read(REG_SCRATCH, scratch_expected);
     $display("core register access takes %0.1f ns", apb_end_ns - apb_start_ns);
@@ -1552,6 +1760,27 @@ module othrys_hsr_tb;
       drain($sformatf("both resets round %0d", round));
       check_registers($sformatf("both resets round %0d", round));
     end
+
+    // both resets together, rst_n last by 15 to 35 ns, a SCRATCH write first
+    steps = 0;
+    for (int lag = 15; lag <= 35; lag++) begin
+      both_resets_step(steps, lag, 3.0, 1'b0, 1'b1);
+      steps++;
+    end
+
+    // The later release every three clk periods, from presetn 40 ns last to
+    // rst_n 100 ns last. rst_n waits for a clk edge, so with presetn last it
+    // rises at least 1.5 ns early to keep the order.
+    lag_ns = -40.0 + source.rng.range(0, 2855) * 0.001;
+    while (lag_ns < 100.0) begin
+      both_resets_step(steps, (lag_ns < 0.0 && lag_ns > -1.5) ? -1.5 : lag_ns,
+                       source.rng.range(10, 80) * 0.1, steps % 3 == 1, steps % 4 == 0);
+      lag_ns += 3.0 * period_ns;
+      steps++;
+    end
+    check_registers("both resets sweep");
+    $display("both resets: %0d steps, %0d first writes ended with pslverr, %0d accesses met the core reset",
+             steps, first_write_errors, met_accesses);
   endtask
 
   // ---------------------------------------------------------------------
