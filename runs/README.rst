@@ -33,6 +33,7 @@ run    commit     LANES   stage reached       WNS ps    TNS ps     hold   overfl
 23     a748e50    8       kit-update ECO      +12.3     0          +2.2   0         0      73,858    11,212
 24     bb13dbe    8       sign-off run        +28.9     0          +3.3   0         0      72,469    11,058
 24     bb13dbe    8       ECO sign-off run    +12.3     0          +2.2   0         0      73,858    11,212
+25     a0de80c    8       global route        -89.2     -211.0     --     0         --     72,243    11,046
 =====  =========  ======  ==================  ========  =========  =====  ========  =====  ========  =======================
 
 ``*`` synthesis count, before placement. ``--`` not run at that stage.
@@ -87,6 +88,12 @@ which ends ``SIGNOFF PASS`` with run 22's figures. Its second row gives
 the kit-update ECO's sign-off run inside the same command, which ends
 ``SIGNOFF PASS`` with run 23's figures; the ECO's final DEF and netlists
 are byte for byte run 23's.
+Run 25 is ``make signoff`` from a clean checkout again, for the RTL of
+a0de80c, whose APB crossing waits for its synchronizers after an APB
+reset (``run25.rst``). Its row gives the flow's own figures after the
+second global-route repair, on global-route estimates, the last stage
+before the detailed route. The routed ECO's repair on extraction comes
+after the detailed route.
 
 Run 1 took the RTL while its back end was still being written (the tree of
 commit ac9cf4b is close to it), and run 5 an intermediate state between
@@ -156,6 +163,8 @@ Records:
   summary and worst paths of the frozen design
 * ``run24-eco-signoff.txt`` and ``run24-eco-paths.rst``: run 24's sign-off
   summary and worst paths of the kit-update ECO
+* ``run25.rst``: the layout of the RTL of a0de80c from a clean checkout,
+  under way
 * ``othrys_hsr_routed.png``: run 22's routed wires, drawn by
   ``scripts/layout_image.py``; drawn from run 24's DEF, which is byte for
   byte run 22's, it is the same picture
