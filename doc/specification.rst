@@ -156,8 +156,12 @@ Each reset pin is sampled by a two-flop synchronizer in its own domain
 (``hsr_reset_sync``) and then used as a synchronous reset, because the scan
 flops of the library have no asynchronous reset. The core's reset state also
 crosses to ``pclk``, and an APB access to a core register that meets it ends
-with ``apb_pslverr`` and drops its request. After its reset the core acts on a
-request only once it has seen the request low.
+with ``apb_pslverr`` and drops its request. Each side's synchronizers read 0
+for two edges after that side's reset, so neither side acts on them before
+then. After ``prst`` a core access waits two ``pclk`` edges (``pclk_settled``)
+before it looks at the core's reset state and raises its request, and after
+its own reset the core acts on a request only once it has seen the request
+low.
 
 The minimum reset length follows from the slower clock. A pulse on ``rst_n``
 must be sampled by the core's own synchronizer (two ``clk`` periods) and must
