@@ -78,6 +78,13 @@ repairs setup with a 20 ps margin on the extraction of the detailed route,
 which is where run 24's -15.3 ps closed to +28.9 ps; whether it closes
 these is still to be seen.
 
+The synthesized netlist passes the bench at gate level. ``signoff run
+signoff/othrys_hsr.toml --only gatesim -j 2`` in the run's folder, with the
+bench of 2c2f7bf, passed every run on ``1_synth.v`` from three random starts
+and from all ones (the resets runs simulate 83 us in about 5 s each). It
+reported an error for the final netlist, which does not exist yet, so the
+check as a whole is still to be run on the final files.
+
 The detailed route (``6_3_detail_route``, twelve threads) started at
 14:55. Run 24's took 4 hours 27 minutes.
 
