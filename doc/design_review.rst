@@ -83,8 +83,8 @@ their cover hold for run 24 as well.
      - Four-phase level handshake. A reset returns its own level to 0. The
        core's reset state crosses to ``pclk`` and ends a pending access with
        ``apb_pslverr``. The core acts on a request only after it has seen it
-       low since its reset, and the ``pclk`` side reads its synchronizers
-       only from the second edge after its own reset.
+       low since its reset, and the ``pclk`` side waits two edges after its
+       own reset before it acts on its synchronizers.
      - ``resets``: each reset alone in every cycle of an access, both
        together from random states, released in either order with an
        access on the first ``pclk`` edge out of the APB reset
