@@ -85,8 +85,23 @@ and from all ones (the resets runs simulate 83 us in about 5 s each). It
 reported an error for the final netlist, which does not exist yet, so the
 check as a whole is still to be run on the final files.
 
+A scratch probe outside the flow (``openroad -threads 2`` in its own
+folder, no database written) read ``6_1_route_repair.odb``, ran the stage's
+global route again with the same layer settings and timed it: -25.4 ps on
+three endpoints, against the stage's own -89.2 ps on the same database.
+The probe ran on two threads in a fresh session, the stage on eight after
+its repairs, and which of the two moves the route was not looked into, so
+these estimates carry tens of picoseconds of noise. ``repair_timing
+-setup -setup_margin 20``, the routed ECO's setup repair, then took it to
++20.9 ps with 13 buffers and one Vt swap.
+
 The detailed route (``6_3_detail_route``, twelve threads) started at
-14:55. Run 24's took 4 hours 27 minutes.
+14:55. Its first pass took 69.9 minutes and ended with 21,684 violations
+(run 24: 53.7 minutes, 20,813). Run 24's whole route took 4 hours 27
+minutes, so this one could not end before the session's landing, which
+stops it in its second pass. The stage has no stamp until it ends, so the
+next ``make signoff NUM_CORES=8`` in the same folder starts it again from
+the fill.
 
 Still open
 ----------
