@@ -34,9 +34,11 @@ run    commit     LANES   stage reached       WNS ps    TNS ps     hold   overfl
 24     bb13dbe    8       sign-off run        +28.9     0          +3.3   0         0      72,469    11,058
 24     bb13dbe    8       ECO sign-off run    +12.3     0          +2.2   0         0      73,858    11,212
 25     a0de80c    8       global route        -89.2     -211.0     --     0         --     72,243    11,046
+25     a0de80c    8       detailed route      -120.4    --         -5.9   0         0      72,243    11,046
 =====  =========  ======  ==================  ========  =========  =====  ========  =====  ========  =======================
 
-``*`` synthesis count, before placement. ``--`` not run at that stage.
+``*`` synthesis count, before placement. ``--`` not run or not reported at
+that stage.
 Run 11's timing is from global route, and its router was stopped in pass 7
 with 16 violations and no database. Run 12 is the first routed design with
 a full sign-off run: its timing, hold and DRC are the sign-off command's on
@@ -92,8 +94,12 @@ Run 25 is ``make signoff`` from a clean checkout again, for the RTL of
 a0de80c, whose APB crossing waits for its synchronizers after an APB
 reset (``run25.rst``). Its row gives the flow's own figures after the
 second global-route repair, on global-route estimates, the last stage
-before the detailed route. The routed ECO's repair on extraction comes
-after the detailed route.
+before the detailed route. Its second row gives the clean detailed route
+as the routed ECO reads it, on the route's extraction with the SS and FF
+corners loaded, before its repair: the ECO prints the worst slack and the
+number of failing endpoints (three for setup, ten for hold), not the
+total, and the hold figure is the worst of the two corners. Cells and area
+are the route repair's, since the fill and the route add no logic cell.
 
 Run 1 took the RTL while its back end was still being written (the tree of
 commit ac9cf4b is close to it), and run 5 an intermediate state between

@@ -95,18 +95,70 @@ these estimates carry tens of picoseconds of noise. ``repair_timing
 -setup -setup_margin 20``, the routed ECO's setup repair, then took it to
 +20.9 ps with 13 buffers and one Vt swap.
 
-The detailed route (``6_3_detail_route``, twelve threads) started at
-14:55. Its first pass took 69.9 minutes and ended with 21,684 violations
-(run 24: 53.7 minutes, 20,813). Run 24's whole route took 4 hours 27
-minutes, so this one could not end before the session's landing, which
-stops it in its second pass. The stage has no stamp until it ends, so the
-next ``make signoff NUM_CORES=8`` in the same folder starts it again from
-the fill.
+The first detailed route (``6_3_detail_route``, twelve threads) started
+at 14:55 and was stopped by a session's end in its second pass, after a
+first pass of 21,684 violations. The stage had no stamp, so the next
+``make signoff NUM_CORES=8`` in the same folder, on a checkout of 26fadc1
+(whose flow, RTL and configurations are 2c2f7bf's; only documents and
+records differ), started it again from the fill at 17:29.
+
+Detailed route
+--------------
+
+The second detailed route ended clean in 4 hours 37 minutes (stage
+16,901 s, peak 32.3 GB resident), with 577,612 um of wire and 808,880 vias
+(run 24: 565,211 um, 800,670 vias). Its first pass repeats the stopped
+route's count exactly:
+
+=====  ========  ==========  ==================
+pass   minutes   violations  run 24 violations
+=====  ========  ==========  ==================
+0      63.6      21,684      20,813
+1      101.5     2,567       2,493
+2      59.5      1,583       1,500
+3      35.1      29          33
+4      7.7       2           2
+5      2.1       1           2
+6      1.4       1           0
+7      6.2       0           --
+=====  ========  ==========  ==================
+
+Minutes are the router's elapsed time for each pass
+(``logs/6_3_detail_route.log``); run 24's route ended at its pass 6 and
+this one at its pass 7 (a stubborn-tiles pass). ``reports/6_3_route_drc.rpt``
+is empty, and the antenna check after the route found no net or pin
+violation.
+
+Routed ECO
+----------
+
+The routed ECO (``flow/eco.tcl``) started at 22:09 and printed, up to its
+routing:
+
+.. code-block:: none
+
+   eco: 0 router violations on 0 nets
+   eco before: setup -120.4 ps (3 endpoints), hold -5.9 ps (10 endpoints)
+   eco: 119 nets over 256 ps on the extraction; 9 split for their wire, 46 split after repair_design
+   eco func, repaired: setup 26.5 ps (0 endpoints), hold -20.9 ps (11 endpoints)
+   eco func, hold repaired: setup 26.5 ps (0 endpoints), hold 3.1 ps (0 endpoints)
+   eco: 345 nets touched, 159 wires removed
+
+The "before" line is the detailed route's extraction with the SS and FF
+corners loaded: the worst setup slack is -120.4 ps on three endpoints
+(-89.2 ps at the route repair, on global-route estimates), and the worst
+hold slack -5.9 ps on ten. The repaired lines are the ECO's own estimates, with
+the changed nets' wires removed and not yet routed again. The ECO touches
+345 nets against run 24's 233, so its route is likely to take at least run
+24's 2 hours 38 minutes; it was stopped by the session's landing in its
+route. The stage has no stamp until it ends, so the next ``make signoff
+NUM_CORES=8`` in the same folder starts again from the ECO, with the
+detailed route's stamp and database kept.
 
 Still open
 ----------
 
-The detailed route, the routed ECO, the ``vt_swap`` stage, the final files,
-the kit-update ECO and both sign-off runs have not run yet. Until they do,
+The routed ECO's route, the ``vt_swap`` stage, the final files, the
+kit-update ECO and both sign-off runs have not run yet. Until they do,
 the RTL of a0de80c is neither laid out nor signed off, and the README's
 targets table stays release 1.0's (run 24).
