@@ -2,9 +2,9 @@
 # one size have the same outline and pins (the 'closing' notes of the
 # sign-off command: swapping between flavours on a routed database needs
 # no new routing), so every wire stays as the detailed route left it.
-# 1. Clock trims at SS (flow/clock_vt.tcl, in a session of its own, since
-#    it loads the slow corner alone): the register files' lead and the
-#    clk registers' spread.
+# 1. Clock trims (flow/clock_vt.tcl, in a session of its own per corner,
+#    since it loads one corner alone): the clk registers' spread at SS, and
+#    the register files' lead at SS and then at FF.
 # 2. Slew trims at SS, TT and FF: the driver of each input pin whose slew
 #    is over the target on the extraction takes its SLVT flavour. A swap
 #    that leaves a hold miss at any corner on the driver's output is
@@ -36,9 +36,13 @@ if {[info exists ::env(VT_SWAP_SPEF)]} {
     openroad -no_init -no_splash -exit $project/flow/extract.tcl >@ stdout 2>@ stderr
 }
 
-# Clock trims
+# Clock trims, at SS (the spread and the register files' lead) and then
+# at FF (the register files' lead alone)
 file mkdir $build/reports
-exec env ODB=$input_odb SPEF=$spef OUT=$build/${output}_clock.odb REPORT=$build/reports/clock_vt.rpt \
+exec env ODB=$input_odb SPEF=$spef OUT=$build/${output}_clock_ss.odb REPORT=$build/reports/clock_vt.rpt CORNER=SS \
+  openroad -no_init -no_splash -exit $project/flow/clock_vt.tcl >@ stdout 2>@ stderr
+exec env ODB=$build/${output}_clock_ss.odb SPEF=$spef OUT=$build/${output}_clock.odb \
+  REPORT=$build/reports/clock_vt_ff.rpt CORNER=FF \
   openroad -no_init -no_splash -exit $project/flow/clock_vt.tcl >@ stdout 2>@ stderr
 load_corners $build/${output}_clock.odb $corners
 
