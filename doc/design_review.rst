@@ -450,4 +450,10 @@ their cover hold for run 24 as well.
        33.5 ps at least), TT and FF (16.4 ps at least), and its sign-off
        run ends ``SIGNOFF PASS``; run 23 (the kit-update ECO on run 22):
        5 buffers, spread 81.7 to 77.8 ps at SS, and the clock check passes
-       at SS, TT and FF (lead 17.0 ps at least at FF)
+       at SS, TT and FF (lead 17.0 ps at least at FF); run 25 (the RTL
+       of a0de80c) missed with this trim (spread 106.0 ps at SS, four
+       files 10.5 to 14.0 ps ahead at FF), and d2d9b18 takes the buffer
+       that narrows the spread most, trims the leads after the spread
+       and again at FF: 17 buffers, spread 76.0 ps, leads 44.7 ps at SS
+       and 17.4 ps at FF at least, and the sign-off run ends
+       ``SIGNOFF PASS``

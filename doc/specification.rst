@@ -229,13 +229,17 @@ FF.
 
 The routed design's last few picoseconds are trimmed without a wire
 changed (``flow/clock_vt.tcl``, in the ``vt_swap`` stage after the routed
-ECO): on the extraction at SS, each register file under 33 ps of lead
-takes SLVT on the buffers that clock it alone, leaf first, and the buffers
-above the latest ``clk`` registers take SLVT while the spread is over
-78 ps. An SLVT buffer has its LVT twin's outline and pins. On run 22
-(and run 24, which repeats it) six BUFx12 were swapped (five macro leaves
-and one gated-clock buffer): the leads came to 33.5 ps to 77.2 ps at SS
-and 16.4 ps to 40.0 ps at FF, and the ``clk`` spread to 77.2 ps at SS.
+ECO), on the extraction, by SLVT swaps: an SLVT buffer has its LVT twin's
+outline and pins. At SS, while the ``clk`` spread is over 78 ps, every LVT
+buffer above the latest register is tried and the one that narrows the
+spread most is kept. Then each register file under 33 ps of lead at SS,
+and in a second session each under 18 ps at FF, takes SLVT on the buffers
+above it from its leaf up, its own first and then the row and root
+buffers that it shares; a swap that takes any file over 97 ps of lead or
+leaves a setup or hold miss at the corner is undone. On run 25 four
+buffers of the shared levels took the spread from 110.4 to 76.0 ps, and
+thirteen more brought the leads to 44.7 ps to 72.2 ps at SS and 17.4 ps
+to 38.5 ps at FF.
 
 The scan chains are stitched by place after global placement, before any
 clock arrival is known. Right after the tree each chain is put in order

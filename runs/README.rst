@@ -35,6 +35,7 @@ run    commit     LANES   stage reached       WNS ps    TNS ps     hold   overfl
 24     bb13dbe    8       ECO sign-off run    +12.3     0          +2.2   0         0      73,858    11,212
 25     a0de80c    8       global route        -89.2     -211.0     --     0         --     72,243    11,046
 25     a0de80c    8       detailed route      -120.4    --         -5.9   0         0      72,243    11,046
+25     d2d9b18    8       sign-off run        +34.1     0          +2.9   0         0      72,429    11,069
 =====  =========  ======  ==================  ========  =========  =====  ========  =====  ========  =======================
 
 ``*`` synthesis count, before placement. ``--`` not run or not reported at
@@ -100,6 +101,10 @@ corners loaded, before its repair: the ECO prints the worst slack and the
 number of failing endpoints (three for setup, ten for hold), not the
 total, and the hold figure is the worst of the two corners. Cells and area
 are the route repair's, since the fill and the route add no logic cell.
+Its third row gives the frozen design's sign-off run, after the routed
+ECO and the clock trims of d2d9b18, which ends ``SIGNOFF PASS``; the
+commit is the one whose flow made the final files (the RTL is a0de80c's).
+A first sign-off run on the trims of 91c4a11 failed on the clocks alone.
 
 Run 1 took the RTL while its back end was still being written (the tree of
 commit ac9cf4b is close to it), and run 5 an intermediate state between

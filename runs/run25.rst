@@ -132,8 +132,8 @@ violation.
 Routed ECO
 ----------
 
-The routed ECO (``flow/eco.tcl``) started at 22:09 and printed, up to its
-routing:
+The routed ECO (``flow/eco.tcl``) first started at 22:09 on 2026-12-27
+and printed, up to its routing:
 
 .. code-block:: none
 
@@ -147,18 +147,159 @@ routing:
 The "before" line is the detailed route's extraction with the SS and FF
 corners loaded: the worst setup slack is -120.4 ps on three endpoints
 (-89.2 ps at the route repair, on global-route estimates), and the worst
-hold slack -5.9 ps on ten. The repaired lines are the ECO's own estimates, with
-the changed nets' wires removed and not yet routed again. The ECO touches
-345 nets against run 24's 233, so its route is likely to take at least run
-24's 2 hours 38 minutes; it was stopped by the session's landing in its
-route. The stage has no stamp until it ends, so the next ``make signoff
-NUM_CORES=8`` in the same folder starts again from the ECO, with the
-detailed route's stamp and database kept.
+hold slack -5.9 ps on ten. The repaired lines are the ECO's own estimates,
+with the changed nets' wires removed and not yet routed again. A
+session's landing stopped that start in its route. ``make signoff
+NUM_CORES=8`` in the same folder, on a checkout of 91c4a11 (records only
+since 26fadc1), started the stage again at 23:51 from its beginning, with
+the detailed route's stamp and database kept. Every line above came out
+the same, and the route by steps (``flow/incremental.tcl``, fourteen
+threads) ended clean:
+
+=====  ====================================  ========  ==========  ==================
+pass   mode (clip 7)                         minutes   violations  run 24 violations
+=====  ====================================  ========  ==========  ==================
+0      incremental, offset 0                 48.1      5,513       (not kept)
+1      markers, offset 0                     55.6      1,430
+2      markers, offset -1                    20.2      19
+3      markers, offset -2                    2.1       1
+4      markers, offset -3                    --        1
+5      markers, offset -4                    0.8       0
+=====  ====================================  ========  ==========  ==================
+
+Minutes are the router's last elapsed-time line in each pass
+(``logs/6_4_eco.log``); pass 4 printed none. The stage took 8,188 s (2
+hours 16 minutes, against run 24's 2 hours 38 minutes) with a peak of
+36.4 GB, and left 573,534 um of wire and 813,391 vias.
+
+First Vt stage and sign-off run: the clocks miss
+------------------------------------------------
+
+``vt_swap`` (``flow/clock_vt.tcl`` and ``flow/vt_swap.tcl`` of 91c4a11)
+then read SS setup +29.5 ps and hold +5.0 ps. Its clock trims took the
+``clk`` spread from 110.4 to 106.0 ps only, with twelve SLVT swaps, and its
+slew trims found no pin over 310 ps. The sign-off run on the final files
+ended:
+
+.. code-block:: none
+
+   FAIL  clocks       15 of 16 items passed, 914 s
+           fail port_skew/func/SS/clk: 0.052083 ns (at most 0.0476), u_back.u_queue.g_entry[14].entry_q[8]$_DFF_P_/CLK at 0.3814, mean 0.3293; 1 of 228 port registers over
+   SIGNOFF FAIL othrys_hsr (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed, among them setup +29.5 ps at SS and hold +2.4
+ps at FF. The own clock check failed at SS (``clk`` spread 106.0 ps, over
+80) and at FF (four register files 10.5 to 14.0 ps ahead of their flops,
+under 15: ``depth_store`` 0 to 2 on ``rclk`` and ``g_bank[3]`` on
+``wclk``), and passed at TT.
+
+The cause, read from the clock paths on the final database and its
+extraction at SS: the tree builder put a delay buffer, ``delaybuf_22``,
+below ``clkbuf_4_9_0_clk``, and its nine leaf buffers clock 424 gated
+registers of ``u_back.u_queue`` at 398 to 409 ps, while the earliest
+register (``u_core_reset.stage1``) is at 303 ps and the next at 316 ps.
+The latest 820 registers all sit below ``clkbuf_1_1_0_clk`` and
+``clkbuf_2_2_0_clk``. The trim of 91c4a11 swapped the LVT buffer nearest
+the latest register first, which below a gate clone moves only that
+clone's eight to sixteen registers, and stopped after twelve steps. The
+register files' lead was trimmed at SS alone (target 33 ps), and a file
+at 33.7 ps at SS was 10.5 ps ahead at FF.
+
+Commit d2d9b18 changes the trims (``flow/clock_vt.tcl``) and nothing else
+in the flow. This is a second flow change in this round, which the new
+layout forced; it was not asked for. At each step every LVT buffer above
+the latest register is tried, and the one that narrows the spread most
+is kept; the register files' lead is trimmed after the spread, from the
+leaf up through the shared row and root buffers; a swap that takes any
+file's lead over 97 ps or leaves a setup or hold miss is undone; and
+``flow/vt_swap.tcl`` runs the script at SS and then at FF, where the lead
+target is 18 ps. The kit-update ECO's Vt stage calls the same scripts.
+
+Second Vt stage and sign-off run
+--------------------------------
+
+``make signoff NUM_CORES=8`` on a checkout of d2d9b18 at 02:54 on
+2026-12-28 found the routed ECO's stamp and ran ``vt_swap`` (455 s) and the
+final files (97 s) again:
+
+.. code-block:: none
+
+   clock_vt: clk spread 110.4 to 76.0 ps
+   clock_vt: u_back.g_bank\[2\].u_bank.u_macro.u_macro lead 18.4 to 37.1 ps at SS (3 buffers of its own, 4 shared)
+   clock_vt: u_back.g_bank\[3\].u_bank.u_macro.u_macro lead 5.9 to 35.0 ps at SS (2 buffers of its own, 4 shared)
+   clock_vt: u_front.u_depth_store.g_macro\[0\].u_sram.u_macro lead 32.0 to 44.6 ps at SS (1 buffers of its own, 4 shared)
+   clock_vt: u_front.u_depth_store.g_macro\[5\].u_sram.u_macro lead 31.9 to 39.0 ps at SS (3 buffers of its own, 4 shared)
+   clock_vt: 13 buffers swapped; SS setup 29.5 to 34.1 ps, hold 4.9 to 6.1 ps
+   clock_vt: u_back.g_bank\[3\].u_bank.u_macro.u_macro lead 14.0 to 17.4 ps at FF (2 buffers of its own, 4 shared)
+   clock_vt: u_front.u_depth_store.g_macro\[1\].u_sram.u_macro lead 14.3 to 19.2 ps at FF (1 buffers of its own, 4 shared)
+   clock_vt: u_front.u_depth_store.g_macro\[2\].u_sram.u_macro lead 15.3 to 20.2 ps at FF (1 buffers of its own, 4 shared)
+   clock_vt: 4 buffers swapped; FF setup 149.0 to 149.1 ps, hold 2.9 to 2.9 ps
+   vt_swap after: 0 pins over 320 ps (worst input slew 302.0 ps); SS setup 34.1 ps, hold 6.9 ps; TT setup 112.4 ps, hold 5.7 ps; FF setup 149.1 ps, hold 2.8 ps;
+
+The spread took four swaps, in this order: ``clkbuf_4_9_0_clk``,
+``clkbuf_0_clk``, ``delaybuf_22_clk`` and ``clkbuf_2_2_0_clk``
+(``reports/clock_vt.rpt``). The lead of ``g_bank[3]``'s file fell to 5.9
+ps at SS once its flops moved earlier, and took its leaf, its delay
+buffer, the south row buffer and the branch root; the FF pass took the
+two shared root delay buffers and two leaves (``reports/clock_vt_ff.rpt``).
+
+The sign-off run that followed (``runs/run25-signoff.txt``) ends
+``SIGNOFF PASS othrys_hsr: 27 passed``: setup +34.1 ps at SS, +112.4 ps
+at TT, +149.1 ps at FF; hold +2.9 ps at FF, +5.7 ps at TT, +6.2 ps at SS
+(func and shift alike); ``clk`` port skew 34.9 ps at SS (limit 47.6); no
+pin over Liberty's slew limit (worst 0.302 ns at SS); 0 router
+violations and 0 of 73,017 nets open; DRC 0 on 55 of 273 windows; static
+IR drop 1.11% on VDD and 1.14% on VSS; 125.9 mW on the workload, of it
+104.3 mW in the register files. The worst paths are in
+``runs/run25-paths.rst`` (``scripts/path_excerpts.py``), and
+``runs/othrys_hsr_routed.png`` is this build's final DEF drawn by
+``scripts/layout_image.py``.
+
+Own checks
+----------
+
+=================  ========  ==================================================
+check              result    figures
+=================  ========  ==================================================
+scan_shift         PASS      16 chains of the right length and polarity,
+                             115 s
+four_state         PASS      control outputs known and at their reset values
+check_clock SS     PASS      clk spread 76.0 ps, register files 44.7 to 72.2
+                             ps ahead, clock-pin slew 37.5 / 51.8 ps
+check_clock TT     PASS      spread 65.3 ps, lead 27.9 to 50.3 ps, clock-pin
+                             slew 32.2 / 37.5 ps
+check_clock FF     PASS      spread 60.2 ps, lead 17.4 to 38.5 ps, clock-pin
+                             slew 30.4 / 30.3 ps
+floorplan          PASS      core 203.04 x 126.90 um, utilization 53.8%, 15
+                             chains of 806 or 807 and 90 pclk flops
+vt_share           PASS      SLVT 7.4% (5,333 of 72,429)
+cell_count         PASS      72,429 cells, 12,185 flops, 18 macros
+group_slack        FAIL      interpolation 55.5 ps (under 60), counter loop
+                             102.4 ps
+=================  ========  ==================================================
+
+``group_slack`` is the listed miss of ``signoff/pending``. On this layout
+the interpolation keeps 55.5 ps (run 24: 28.9 ps) and the counter loop
+102.4 ps (run 24: 125.5 ps), from the same RTL of those adders.
+
+Kit-update ECO
+--------------
+
+``scripts/signoff.sh`` then started ``make eco-final`` on this build's
+final files at about 03:34. Its kit update, the frozen extraction with the
+new rules and the slack before had ended when the session's landing
+stopped it in ``eco/eco_route.tcl``; the same command in the same folder
+goes on from there (the frozen sign-off run and own checks run again
+first, about 40 minutes, since ``scripts/signoff.sh`` keeps no stamps for
+them).
 
 Still open
 ----------
 
-The routed ECO's route, the ``vt_swap`` stage, the final files, the
-kit-update ECO and both sign-off runs have not run yet. Until they do,
-the RTL of a0de80c is neither laid out nor signed off, and the README's
-targets table stays release 1.0's (run 24).
+The kit-update ECO (about 4 hours in run 24), its sign-off run and own
+checks, and ``make views`` have not run on this layout. Until they do,
+the kit-update column of the README's targets table stays run 24's, on
+release 1.0's RTL. The ECO configuration's ``[frozen]`` table excepts
+``clone15075``, a cell named in run 18's layout; whether this layout
+needs another name there is seen only when the ECO's sign-off run checks
+it.

@@ -7,19 +7,19 @@ othrys_hsr,bench_small_block_rate_pct,86
 othrys_hsr,bench_sparse_block_rate_pct,74
 othrys_hsr,bench_window_end_ns,5349
 othrys_hsr,bench_window_start_ns,174
-othrys_hsr,cell_area_um2,11057.9
+othrys_hsr,cell_area_um2,11069.5
 othrys_hsr,core_area_um2,25765.8
 othrys_hsr,die_area_um2,26483.1
-othrys_hsr,excepted_endpoints,13418
+othrys_hsr,excepted_endpoints,13428
 othrys_hsr,exceptions,8
-othrys_hsr,hold_slack_ns,0.003278
+othrys_hsr,hold_slack_ns,0.002944
 othrys_hsr,max_delays_ns,0.952
 othrys_hsr,period_ns,0.952
-othrys_hsr,power_mw,125.812
-othrys_hsr,setup_slack_ns,0.028947
-othrys_hsr,synth_cells,62019
-othrys_hsr,timed_endpoints,67002
-othrys_hsr,wire_length_um,561603
+othrys_hsr,power_mw,125.864
+othrys_hsr,setup_slack_ns,0.034121
+othrys_hsr,synth_cells,62257
+othrys_hsr,timed_endpoints,67036
+othrys_hsr,wire_length_um,573534
 othrys_hsr_eco,bench_block_rate_pct,98
 othrys_hsr_eco,bench_burst_block_rate_pct,99
 othrys_hsr_eco,bench_cycles,5437
