@@ -158,6 +158,27 @@ estimate_parasitics -placement
 eco_figures "replaced, new RC, placement estimate"
 eco_step replaced
 
+# The resizer keeps its list of drivers by level from its last command,
+# and the replacement destroys instances through the database, which the
+# resizer does not follow. On run 25 the first setup repair had resized
+# three cells and added no buffer, and the repair_design below stopped
+# with ORD-2018 (a pin that is no longer an ITerm or a BTerm), read as that
+# list gone stale. remove_buffers on a cell that is not a buffer removes
+# nothing (RSZ-0097) and marks the list for rebuilding; the first new
+# NAND2 serves. With it, run 25's ECO went past this repair_design.
+set not_buffer {}
+foreach name $::eco_added {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [string first "\[" $name] < 0 && [string match NAND2* [[$inst getMaster] getName]]} {
+    set not_buffer $name
+    break
+  }
+}
+if {$not_buffer eq {}} {
+  error "eco: no new NAND2 cell to refresh the resizer's driver levels with"
+}
+remove_buffers [get_cells $not_buffer]
+
 # Repair in func: slew, capacitance and setup at SS, TT and FF. Every
 # repair_design keeps the flow's 20% slew and capacitance margin (see
 # flow/eco.tcl).
