@@ -286,18 +286,47 @@ Kit-update ECO
 --------------
 
 ``scripts/signoff.sh`` then started ``make eco-final`` on this build's
-final files at about 03:34. Its kit update, the frozen extraction with the
-new rules and the slack before had ended when the session's landing
-stopped it in ``eco/eco_route.tcl``; the same command in the same folder
-goes on from there (the frozen sign-off run and own checks run again
-first, about 40 minutes, since ``scripts/signoff.sh`` keeps no stamps for
-them).
+final files at 03:34. The kit update (banned list, layer RC and rules),
+which depends on the kit alone, had ended at 02:40 in the ECO that the
+first sign-off run's ``scripts/signoff.sh`` started and that was stopped
+once the clock misses were read. The frozen extraction with the new rules
+ran again, and the slack before
+(``logs/eco_before.log``) reads, in func mode: SS setup +34.1 ps on the
+old rules and +16.7 ps on the new, FF hold +2.8 and +3.2 ps, and the
+interpolation 55.5 and 45.5 ps. ``eco/eco_route.tcl`` then repaired on
+that extraction (41 buffers for 44 slew violations; 47 nets over 256 ps,
+10 split; setup +21.3 ps after three cells resized), replaced the 652
+banned instances (594 MAJx2 LVT, 57 MAJx2 SLVT, 1 MAJx3 SLVT) by 1,956
+cells and legalized them, and stopped 6.1 minutes in, in the first
+``repair_design`` after the replacement:
+
+.. code-block:: none
+
+   [ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm.
+   Error: eco_route.tcl, 164 ORD-2018
+
+The replacement destroys instances through the database, which the
+resizer does not follow, and the setup repair before it had resized three
+cells and added no buffer, so the resizer's list of drivers by level is
+read as gone stale (OpenROAD issue 9851 reports the same error and cause
+for module swaps). Why run 24's ECO passed the same step was not looked
+into. Commit 5a2e9a1 calls ``remove_buffers`` on one new NAND2 after the
+replacement: it removes nothing (RSZ-0097) and marks the list for
+rebuilding. This is a third script change in this round, forced by the
+new layout. ``make eco-final NUM_CORES=8`` in the same folder with that
+change, at 04:37, passed the ``repair_design`` (RSZ-0034: 2 slew
+violations, 3 buffers inserted) and went on into the repair and the
+route; the session's landing stops it there. The stage writes no stamp
+until it ends, so the next ``make signoff NUM_CORES=8`` in the folder
+runs the frozen sign-off run and own checks again (about 40 minutes),
+then the ECO's route stage from its start.
 
 Still open
 ----------
 
-The kit-update ECO (about 4 hours in run 24), its sign-off run and own
-checks, and ``make views`` have not run on this layout. Until they do,
+The kit-update ECO's route, Vt stage and final files (about 4 hours in
+run 24), its sign-off run and own checks, and ``make views`` have not run
+on this layout. Until they do,
 the kit-update column of the README's targets table stays run 24's, on
 release 1.0's RTL. The ECO configuration's ``[frozen]`` table excepts
 ``clone15075``, a cell named in run 18's layout; whether this layout
