@@ -315,8 +315,12 @@ replacement: it removes nothing (RSZ-0097) and marks the list for
 rebuilding. This is a third script change in this round, forced by the
 new layout. ``make eco-final NUM_CORES=8`` in the same folder with that
 change, at 04:37, passed the ``repair_design`` (RSZ-0034: 2 slew
-violations, 3 buffers inserted) and went on into the repair and the
-route; the session's landing stops it there. The stage writes no stamp
+violations, 3 buffers inserted). On its placement estimates the repairs
+left SS setup at +20.0 ps and FF hold at +5.1 ps in func mode, with the
+interpolation at 27.8 ps, and shift setup at +438.6 ps at SS. It printed
+"3954 nets touched (1372 new), 2582 wires removed" (run 24: 3,707, 1,389
+and 2,318) and wrote its placed database 13.9 minutes in; its detailed
+route started then, and the session's landing stops it. The stage writes no stamp
 until it ends, so the next ``make signoff NUM_CORES=8`` in the folder
 runs the frozen sign-off run and own checks again (about 40 minutes),
 then the ECO's route stage from its start.
