@@ -319,11 +319,26 @@ violations, 3 buffers inserted). On its placement estimates the repairs
 left SS setup at +20.0 ps and FF hold at +5.1 ps in func mode, with the
 interpolation at 27.8 ps, and shift setup at +438.6 ps at SS. It printed
 "3954 nets touched (1372 new), 2582 wires removed" (run 24: 3,707, 1,389
-and 2,318) and wrote its placed database 13.9 minutes in; its detailed
-route started then, and the session's landing stops it. The stage writes no stamp
-until it ends, so the next ``make signoff NUM_CORES=8`` in the folder
-runs the frozen sign-off run and own checks again (about 40 minutes),
-then the ECO's route stage from its start.
+and 2,318) and wrote its placed database 13.9 minutes in. Its detailed
+route did not start: the session stopped at the call with
+
+.. code-block:: none
+
+   Error: eco_route.tcl, 311 wrong # args: should be "eco_detailed_route drc_report end_iter"
+
+Cause: OpenROAD reads its script file as it runs, not once at the start
+(a three-line script extended while it slept ran the added line), and
+the comment above the ``remove_buffers`` call in ``eco/eco_route.tcl``
+was extended in the run's folder while the session ran, so the session
+read the rest of the file from a shifted place. The call itself is
+right: in a session on the placed database with the same files sourced
+and ``remove_buffers`` called, ``eco_detailed_route`` takes its two
+arguments. The earlier record that this route was running at the landing
+was wrong. No file of a running session is edited in its folder again.
+
+The stage was started again, unchanged (``make eco-final NUM_CORES=8``,
+checkout 1f4486a, whose ECO scripts are those of 5a2e9a1), at 05:47 on
+2026-12-28.
 
 Still open
 ----------
