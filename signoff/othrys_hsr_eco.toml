@@ -44,8 +44,8 @@ rcx = "$eco_build/kit/rcx_patterns_kit.rules"
 [frozen]
 start = "$frozen_build/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_*_", "clone15075"]
-reason = "the kit update replaces the banned gates (Yosys names them _N_) by cells of the same function placed beside them, and legalization moves only new and resized cells: in run 18 the one resized cell that moved is clone15075, a buffer that the repair took from BUFx4 to the wider BUFx4f, legalized one row up (84.726, 102.6 to 102.87 um)"
+except = ["_*_", "place3913", "place4141", "place4191", "place5865", "place5874", "rebuffer8853", "rebuffer14745"]
+reason = "the kit update replaces the banned gates (Yosys names them _N_) by cells of the same function placed beside them, and legalization moves only new and resized cells: on run 25's layout the resized cells that legalization moved are four _N_ gates and the seven named, repair buffers that the ECO's repair took to a wider cell (e.g. place5865, BUFx6f to BUFx12f, 0.324 um left); every one of them changed its master, which the ECO's report counts as resized"
 
 # The ECO's own targets: how many start cells it may remove (the 804 banned
 # instances of run 12 and what repair unbuffers) and add, and the count of
@@ -57,8 +57,8 @@ reason = "the kit update replaces the banned gates (Yosys names them _N_) by cel
 # _061712_, _071685_, _072076_ and clone15075), and the ECO locks only the
 # unchanged cells, as the kit update asks. That no unchanged cell moves is
 # judged by [frozen] placement above for every cell but the excepted ones
-# (Yosys's _N_ gates and clone15075), and counted for all of them by the ECO's own
-# report (eco_changes.rpt, 'cells moved', which counts unresized start
+# (Yosys's _N_ gates and the seven resized buffers named), and counted for
+# all of them by the ECO's own report (eco_changes.rpt, 'cells moved', which counts unresized start
 # cells whose place changed); the figure stays reported, without a bound,
 # and counts in eco_changed_cells.
 [[goal]]
