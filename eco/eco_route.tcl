@@ -309,7 +309,21 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
   exit 0
 }
 
-eco_detailed_route $build/reports/6_4_eco_drc.rpt 12
+# The nets at which the router stopped with DRT-1231 are kept in
+# reports/drt1231_nets.txt under this stage's input hashes (its stamp), so
+# that a later session on the same inputs starts where the stopped one
+# would have gone on (flow/incremental.tcl)
+set key {}
+if {[file exists $build/stamps/eco_route]} {
+  set channel [open $build/stamps/eco_route r]
+  set key [join [split [string trim [read $channel]] "\n"] " "]
+  close $channel
+}
+if {$key ne {}} {
+  eco_detailed_route $build/reports/6_4_eco_drc.rpt 12 $build/reports/drt1231_nets.txt $key
+} else {
+  eco_detailed_route $build/reports/6_4_eco_drc.rpt 12
+}
 eco_step "detailed route"
 save_stage 6_4_eco
 eco_step done

@@ -124,9 +124,30 @@ proc eco_global_route_end {} {
 # DRT-1231 (a pin without access point) on a net that was not touched
 # ('signoff help closing'); that net then loses its wire too and the router
 # starts again, up to three times. Every net of two pins or more must have
-# a wire at the end.
-proc eco_detailed_route {drc_report end_iter} {
+# a wire at the end. A stop costs the passes before it, since the router
+# keeps none of its work after an error (run 25's kit-update ECO: DRT-0002,
+# "Detailed routing has not been run yet", at the next pass). With a
+# memory file and a key (the stage's input hashes), the nets of each stop
+# are written there, and a later session of the same stage on the same
+# inputs removes their wires before its first attempt, which is the state
+# in which the stopped session's next attempt would start; a file with
+# another key is ignored.
+proc eco_detailed_route {drc_report end_iter {memory {}} {key {}}} {
+  set stopped_nets {}
+  if {$memory ne {} && [file exists $memory]} {
+    set channel [open $memory r]
+    set lines [split [string trim [read $channel]] "\n"]
+    close $channel
+    if {[lindex $lines 0] eq "key $key"} {
+      set stopped_nets [lrange $lines 1 end]
+      puts "eco: [eco_destroy_wires $stopped_nets] more wires removed before the route, of nets at which an earlier session of this stage stopped with DRT-1231 ([join $stopped_nets { }])"
+    } else {
+      puts "eco: $memory is of other inputs, not read"
+    }
+  }
+  set ::eco_attempts 0
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    incr ::eco_attempts
     set ::eco_route_log ""
     set failed [catch {eco_detailed_route_once $drc_report $end_iter} message]
     if {!$failed} {
@@ -148,6 +169,13 @@ proc eco_detailed_route {drc_report end_iter} {
       error "eco: DRT-1231 on pins of no net: [lrange $pins 0 5]"
     }
     puts "eco: DRT-1231 at [lrange $pins 1 1] and others; [eco_destroy_wires $nets] more wires removed ([join $nets { }]), route again"
+    if {$memory ne {}} {
+      set stopped_nets [lsort -unique [concat $stopped_nets $nets]]
+      set channel [open $memory w]
+      puts $channel "key $key"
+      puts $channel [join $stopped_nets "\n"]
+      close $channel
+    }
   }
   if {$failed} {
     error "eco: detailed route stopped with DRT-1231 three times"
@@ -193,28 +221,18 @@ set ::eco_route_schedule {
   {7 -4 8 32  32  80 0.950 0 0}
 }
 
-# A pass that stops with DRT-1231 (a pin whose access points all lie
-# outside one clip) is left there, and the next pass, whose clips are
-# offset, goes on: on run 20 the stock schedule stopped so in its third
-# pass, after two hours, and a restart would repeat them. The batches that
-# the stopped pass had ended are kept; the rest of that pass is not run.
+# One attempt: the router's initialization, then its passes by steps. A
+# pass that stops with an error ends the attempt, with its message and log
+# (the router keeps no state after an error, so no later pass can run).
 proc eco_detailed_route_once {drc_report end_iter} {
   tee -variable ::eco_route_log [list detailed_route -single_step_dr -output_drc $drc_report -verbose 1]
   set pass 0
-  set ::eco_stopped_passes 0
   foreach step [lrange $::eco_route_schedule 0 $end_iter] {
     set ::eco_step_log ""
     if {[catch {tee -variable ::eco_step_log [list drt::step_dr {*}$step]} message]} {
-      set pins [regexp -all -inline {Pin (\S+) does not have access point} $::eco_step_log]
-      if {$message ne "DRT-1231" || [llength $pins] == 0} {
-        set ::eco_route_log $::eco_step_log
-        error $message
-      }
-      incr ::eco_stopped_passes
-      puts "eco: route pass $pass stopped with DRT-1231 at [lindex $pins 1]; the next pass goes on"
-      if {$::eco_stopped_passes > 3} {
-        error "eco: four route passes stopped with DRT-1231"
-      }
+      set ::eco_route_log $::eco_step_log
+      puts "eco: route pass $pass stopped: $message"
+      error $message
     }
     set violations [drt::detailed_route_num_drvs]
     puts "eco: route pass $pass ($step): $violations violations"
