@@ -407,11 +407,14 @@ their cover hold for run 24 as well.
        wires removed only where pins changed or moved, guide and wire
        checks) (8220637, 0067172); the detailed route by steps, one
        incremental pass and then only marker passes (ecfba63); a pass
-       stopped by DRT-1231 ends there and the next, offset pass goes on
-       (8184449).
-     - ``scripts/test_incremental.tcl`` on the gcd example (three tests
+       stopped by DRT-1231 ends the attempt, since the router keeps no
+       state after an error, and the route starts again without the
+       wires of that pin's net, whose name a memory file keeps for a
+       later session of the same stage on the same inputs (4db0334).
+     - ``scripts/test_incremental.tcl`` on the gcd example (four tests
        pass; the wire check fails on a stand-in router that routes
-       nothing); run 21 (``runs/run20.rst``)
+       nothing, and a memory file of other inputs is not read); run 21
+       (``runs/run20.rst``); run 25's kit-update ECO (``runs/run25.rst``)
    * - R38
      - A routed design's last slew misses can only be repaired by
        buffers, and each buffer costs another routed ECO of about three

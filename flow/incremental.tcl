@@ -125,9 +125,8 @@ proc eco_global_route_end {} {
 # ('signoff help closing'); that net then loses its wire too and the router
 # starts again, up to three times. Every net of two pins or more must have
 # a wire at the end. A stop costs the passes before it, since the router
-# keeps none of its work after an error (run 25's kit-update ECO: DRT-0002,
-# "Detailed routing has not been run yet", at the next pass). With a
-# memory file and a key (the stage's input hashes), the nets of each stop
+# keeps none of its work after an error (a further pass stops with
+# DRT-0002, "Detailed routing has not been run yet"). With a memory file and a key (the stage's input hashes), the nets of each stop
 # are written there, and a later session of the same stage on the same
 # inputs removes their wires before its first attempt, which is the state
 # in which the stopped session's next attempt would start; a file with
