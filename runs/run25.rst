@@ -338,7 +338,52 @@ was wrong. No file of a running session is edited in its folder again.
 
 The stage was started again, unchanged (``make eco-final NUM_CORES=8``,
 checkout 1f4486a, whose ECO scripts are those of 5a2e9a1), at 05:47 on
-2026-12-28.
+2026-12-28. Its repair and replacement printed the same figures to the
+digit, and its placed database was written 15.8 minutes in. The route's
+first pass (incremental, 14 threads) then ran for 68 minutes, to "90%
+with 5,317 violations", and stopped with
+
+.. code-block:: none
+
+   [ERROR DRT-1231] Pin u_back.u_queue.g_entry\[11\].entry_q\[81\]$_DFF_P_/D does not have access point
+   eco: route pass 0 stopped with DRT-1231 at u_back.u_queue.g_entry\[11\].entry_q\[81\]$_DFF_P_/D; the next pass goes on
+   [ERROR DRT-0002] Detailed routing has not been run yet.
+   Error: eco_route.tcl, 312 eco: detailed route stopped: DRT-0002
+
+The pin's net, ``net4273`` (``place4273``, a BUFx6f, to the same bit of
+the 15 queue entries), was not touched by the ECO and keeps its wire; the
+flop, its neighbours and the fill beside it stand where they stand in the
+frozen database, and no new cell lies within 1.5 um of it along its row
+or 0.6 um across (read from
+both databases). Why the router finds no access point there was not
+found. The code of 8184449 let the next pass go on after a DRT-1231, but
+the router keeps no state after an error, so the next pass stopped with
+DRT-0002; the stage failed after 96 minutes. The third test of
+``scripts/test_incremental.tcl`` had raised its stand-in error after a
+real pass had ended normally, so it did not show this.
+
+Commit 4db0334 (``flow/incremental.tcl``, ``eco/eco_route.tcl``,
+``scripts/test_incremental.tcl``) ends the attempt at such a stop, removes
+the wires of the pins' nets and starts the route again, as ``signoff help
+closing`` describes, and keeps those nets in
+``reports/drt1231_nets.txt`` under the stage's input hashes, so that a
+later session of the stage on the same inputs removes their wires before
+its first attempt. The test's third case now ends the router's session
+before its stand-in error, and a fourth checks the memory file; on ORFS's
+gcd example (asap7, 4 threads) the four cases pass, and the new third
+case fails on the code before. This is a fourth script change in this
+round, forced by the new layout. Since the stopped session ran the
+scripts before 4db0334, its stop was written into that file by hand, as
+``net4273`` under the new stamp's hashes, so that the new session starts
+where the stopped one would have gone on and does not spend 68 minutes
+to reach the same stop; the repair and placement before the route are
+the same as the stopped session's. ``make eco-final NUM_CORES=8`` on a
+checkout of 4db0334 started at 08:14. Its repair and replacement printed
+the same figures again (SS setup +16.7 ps on the new extraction, +20.0 ps
+after the repairs, shift +438.6 ps; 3,954 nets touched, 1,372 new, 2,582
+wires removed), it wrote its placed database 13.3 minutes in, and before
+its route it printed "1 more wires removed before the route, of nets at
+which an earlier session of this stage stopped with DRT-1231 (net4273)".
 
 Still open
 ----------
