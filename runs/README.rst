@@ -176,9 +176,9 @@ Records:
   summary and worst paths of the kit-update ECO
 * ``run25.rst``: the layout of the RTL of a0de80c from a clean checkout,
   under way
-* ``othrys_hsr_routed.png``: run 22's routed wires, drawn by
-  ``scripts/layout_image.py``; drawn from run 24's DEF, which is byte for
-  byte run 22's, it is the same picture
+* ``othrys_hsr_routed.png``: run 25's routed wires (the frozen design of
+  the RTL of a0de80c), drawn by ``scripts/layout_image.py`` from its final
+  DEF
 * ``othrys_hsr_eco_routed.png``: run 23's routed wires, drawn the same way;
   drawn from run 24's ECO DEF, which is byte for byte run 23's, it is the
   same picture
