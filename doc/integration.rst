@@ -8,19 +8,18 @@ slave for control. The block is 205.20 um by 129.06 um, holds the 18
 runs ``clk`` at 0.952 ns at SS. Ports, records and registers are in the
 interface document (Othrys-HSR interface).
 
-The measured figures here are from run 24 (``runs/run24.rst``), one
-``make signoff`` on a clean checkout of release 1.0's tree, which built
-both databases from the RTL of commit aa4deb4. The frozen design's final
-files are byte for byte those of run 22 (``runs/run22.rst``). Its sign-off
-run ends ``SIGNOFF PASS`` (27 checks; ``lock`` does not apply in the
-clone), with setup met at every corner in both modes (+28.9 ps at SS),
-hold met (+3.3 ps at FF) and no pin over Liberty's 320 ps slew (worst
-0.259 ns). The project's clock check passes at SS, TT and FF. What stays
-open is listed in ``signoff/pending``: the interpolation's margin for the
-kit update (28.9 ps against 60 ps).
+The frozen design's measured figures here are from run 25
+(``runs/run25.rst``), the layout of the current RTL (commit a0de80c) from
+a clean checkout. Its sign-off run ends ``SIGNOFF PASS`` (27 checks;
+``lock`` does not apply in the clone), with setup met at every corner in
+both modes (+34.1 ps at SS), hold met (+2.9 ps at FF) and no pin over
+Liberty's 320 ps slew (worst 0.302 ns). The project's clock check passes
+at SS, TT and FF. What stays open is listed in ``signoff/pending``: the
+interpolation's margin for the kit update (55.5 ps against 60 ps).
 
-The kit-update ECO's build (run 24's second part, byte for byte run 23's,
-``runs/run23.rst``) is the same block with every MAJ, FA, HA and xp33
+The kit-update ECO's figures here are still run 24's (``runs/run24.rst``,
+byte for byte run 23's), on release 1.0's RTL (aa4deb4), until run 25's
+ECO is signed off. That build is the same block with every MAJ, FA, HA and xp33
 cell replaced, repaired with the kit update's wire capacitance (12% more
 on M1 to M3, 8% on M4 to M7) and routed again where its pins changed.
 Its sign-off run, on the updated extraction rules, also ends ``SIGNOFF
@@ -109,8 +108,8 @@ VSS    ground  M9      19          1.6 um     10.8 um pitch, first at
 Each strap runs from y = 1.071 um to y = 127.989 um. M8 and M9 carry only
 power inside the block, and its signals route on M2 to M7. The chip's grid
 must land on every strap. Static IR drop inside the block was 1.11%
-(7.8 mV) on VDD and 1.20% (8.4 mV) on VSS on the bench's workload at
-125.8 mW, of which 104.3 mW is the register files' Liberty power (run 22).
+(7.8 mV) on VDD and 1.14% (8.0 mV) on VSS on the bench's workload at
+125.9 mW, of which 104.3 mW is the register files' Liberty power (run 25).
 That is about 5.8 mW a register file, where the requirements budget
 1.5 mW for each; the grid was judged at the higher figure, so the drop at
 1.5 mW a register file is lower than the one given.
@@ -151,13 +150,14 @@ latency) from the clock pins to the registers:
 =========  =========  =========  =========
 clock      SS         TT         FF
 =========  =========  =========  =========
-``clk``    344.4 ps   252.8 ps   201.0 ps
-``pclk``   165.0 ps   119.8 ps   94.1 ps
+``clk``    343.7 ps   254.0 ps   203.6 ps
+``pclk``   163.1 ps   118.5 ps   93.1 ps
 =========  =========  =========  =========
 
-These are run 22's, on the one extraction of the kit's rules. The spread of
-``clk`` between its earliest and latest register is 77.2 ps at SS, 58.6 ps
-at TT and 47.6 ps at FF. On the ECO's build (run 23, updated rules) the
+These are run 25's, on the one extraction of the kit's rules. The spread of
+``clk`` between its earliest and latest register is 76.0 ps at SS, 65.3 ps
+at TT and 60.2 ps at FF. On the ECO's build of release 1.0's RTL (run 23,
+updated rules) the
 mean insertion delays are 352.2, 258.3 and 205.1 ps for ``clk`` and
 167.8, 121.7 and 95.4 ps for ``pclk`` at SS, TT and FF, and the spread of
 ``clk`` is 77.8, 60.1 and 49.8 ps.
@@ -219,11 +219,11 @@ flop that samples the other clock or a reset pin never ends a chain.
 ``scripts/scan_shift.sh`` shifted a pattern through all 16 chains of the
 final netlist and found each of the right length and polarity, and the
 chains of a stopped clock held their data. That run is two-state and has
-no delays (run 22: 131 s, pass). In shift-mode timing ``scan_en`` is timed
+no delays (run 25: 115 s, pass). In shift-mode timing ``scan_en`` is timed
 against each domain's own 10 ns clock, and its network is buffered by the
-flow's repair with its case analysis lifted. On run 22 shift setup is met
-by 412.4 ps at SS, 555.9 ps at TT and 625.5 ps at FF, and shift hold at
-every corner (+3.3 ps at FF), with no SE pin over Liberty's 320 ps slew.
+flow's repair with its case analysis lifted. On run 25 shift setup is met
+by 430.1 ps at SS, 582.5 ps at TT and 662.1 ps at FF, and shift hold at
+every corner (+2.9 ps at FF), with no SE pin over Liberty's 320 ps slew.
 
 Register file model
 -------------------
@@ -240,10 +240,10 @@ estimates:
   that starts or ends at a register file (the counter loop, the depth and
   tag reads and the write ports)
 * the register files' clock lead over their flops, which covers their
-  50 ps input hold. The project's clock check found it 33.5 ps to 77.2 ps
-  at SS and 16.4 ps to 40.0 ps at FF on run 22, within the 30 ps and
+  50 ps input hold. The project's clock check found it 44.7 ps to 72.2 ps
+  at SS and 17.4 ps to 38.5 ps at FF on run 25, within the 30 ps and
   15 ps asked.
-* the power on the workload (104.3 mW of the 125.8 mW) and the IR drop
+* the power on the workload (104.3 mW of the 125.9 mW) and the IR drop
   computed from it
 
 The FF view therefore has typical register file arcs with a 10% derate,
