@@ -385,14 +385,48 @@ wires removed), it wrote its placed database 13.3 minutes in, and before
 its route it printed "1 more wires removed before the route, of nets at
 which an earlier session of this stage stopped with DRT-1231 (net4273)".
 
+Its route by steps then ended clean, with no further DRT-1231:
+
+=====  ====================================  ========  ==========
+pass   mode (clip 7)                         minutes   violations
+=====  ====================================  ========  ==========
+0      incremental, offset 0                 56.8      6,667
+1      markers, offset 0                     61.9      2,137
+2      markers, offset -1                    27.8      18
+3      markers, offset -2                    2.0       6
+4      markers, offset -3                    0.5       6
+5      markers, offset -4                    8.6       0
+=====  ====================================  ========  ==========
+
+The stage took 10,477 s (174.5 minutes to its database) with a peak of
+35.5 GB, and left 575,175 um of wire and 831,189 vias
+(``logs/6_4_eco.log``). The ECO's Vt stage (``make eco-vt``, part of
+``make eco-final``) then stopped after 244 s, on the routed ECO's
+extraction with the updated rules:
+
+.. code-block:: none
+
+   clock_vt: clk spread 79.5 to 74.4 ps
+   clock_vt: 1 buffers swapped; SS setup 7.3 to 7.3 ps, hold 8.7 to 10.7 ps
+   clock_vt: 0 buffers swapped; FF setup 147.0 to 147.0 ps, hold -16.8 to -16.8 ps
+   Error: clock_vt.tcl, 310 clock_vt: the trims leave a miss at FF (setup 146.95167363953226 ps, hold -16.767032274096717 ps)
+
+The FF hold miss of -16.8 ps stands before any FF trim, so the routed
+kit-update ECO itself leaves it: its repairs met FF hold (+5.1 ps) on
+placement estimates with the changed nets unrouted, and the route of
+3,954 nets changed that. SS setup is +7.3 ps (20.0 ps on the
+estimates). The failing paths were not read in this session. The ECO has
+no final files, no sign-off run and no views on this layout.
+
 Still open
 ----------
 
-The kit-update ECO's route, Vt stage and final files (about 4 hours in
-run 24), its sign-off run and own checks, and ``make views`` have not run
-on this layout. Until they do,
+The kit-update ECO is routed clean on this layout, but its Vt stage
+stops on an FF hold miss of -16.8 ps that the route left (above); its
+hold repair after the route, final files, sign-off run and own checks,
+and ``make views`` have not run on this layout. Until they do,
 the kit-update column of the README's targets table stays run 24's, on
-release 1.0's RTL. The ECO configuration's ``[frozen]`` table excepts
-``clone15075``, a cell named in run 18's layout; whether this layout
-needs another name there is seen only when the ECO's sign-off run checks
-it.
+release 1.0's RTL. The ECO configuration's ``[frozen]`` table now
+excepts the seven repair buffers that this ECO resized and legalization
+moved (ebc7786), read from the frozen and the ECO's placed databases; the
+sign-off run has not checked it yet.
